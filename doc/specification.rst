@@ -33,13 +33,13 @@ At the start of a code word:
 - R[c][i] is 0 for c from 1 to n - 1. The hardware does not clear these words.
   It forces them to zero on read during the first iteration's left sweep.
 
-The check-node function of two signed values a and b is
+The check-node function of two signed values a and b is::
 
     f(a, b) = s x floor(min(|a|, |b|) x (NORM + 1) / 8)
 
 where s is -1 when exactly one of a and b is negative and +1 otherwise, and
 NORM is the register field (0 to 7). The product needs no saturation, because
-min(|a|, |b|) is at most 31 whenever one argument is a stored message. sat(v)
+``min(|a|, |b|)`` is at most 31 whenever one argument is a stored message. sat(v)
 clamps v to -31 to +31. Sums inside f are not saturated, since they fit in seven
 bits.
 
@@ -272,3 +272,686 @@ The receiving side captures the word three core edges (2.7 ns) or three APB
 edges after the request rises, and the sender holds the word until the
 acknowledge returns. The crossing paths are bounded by ``set_max_delay`` of
 0.909 ns.
+
+Iteration time and size
+-----------------------
+
+A stage of a 512-bit code has 256 pairs, and the P butterfly units take P pairs
+a cycle, so a stage issues W = 256/P cycles of work. The next stage reads what
+this one writes, so it starts in the cycle after the last write. A stage
+therefore takes W cycles plus its loop, the number of edges from the read
+address of its last word to the write of that word's result.
+
+.. list-table:: Loop from read address to write, in edges
+   :header-rows: 1
+
+   * - Stages
+     - P = 32
+     - P = 16
+   * - below 6
+     - 7
+     - 8
+   * - 6 to 8
+     - 9
+     - 10
+
+Below stage 6 the loop is the seven edges of the pipeline table. At P = 16 a
+word's 32 pairs take two array cycles and the word is written after its second
+half, which adds one edge. From stage 6 to 8 the partner word is read one cycle
+later, which adds one edge, and both result words are written only after the
+last pair leaves the array. That adds one more edge at P = 32 and three more at
+P = 16, where a pair of words takes four array cycles. The result at P = 16
+would be 11, so one register comes out of the cross-word path at P = 16 to hold
+it at 10. Every stage is then within the bound of 10.
+
+An iteration of N = 512 runs 18 stages, nine in each sweep. Twelve of them
+(stages 0 to 5, twice) pair within a word, and six (stages 6 to 8, twice) pair
+across words.
+
+.. list-table:: Cycles per iteration at N = 512
+   :header-rows: 1
+
+   * - P
+     - W
+     - Stages below 6
+     - Stages 6 to 8
+     - Iteration
+     - Bound
+     - Margin
+   * - 32
+     - 8
+     - 12 x 15 = 180
+     - 6 x 17 = 102
+     - 282
+     - 324
+     - 42 (13%)
+   * - 16
+     - 16
+     - 12 x 24 = 288
+     - 6 x 26 = 156
+     - 444
+     - 468
+     - 24 (5%)
+
+For example, a code word at the reset cap of 8 iterations decodes in
+8 x 282 = 2,256 cycles (2.05 us) at P = 32. The next code word's 20 input beats
+and the last one's nine output beats take far less, so loading and draining
+hide behind decoding.
+
+Choice of P
+~~~~~~~~~~~
+
+P is a parameter of the RTL and is 16 or 32, the values in the accepted range
+of 16 to 32 that split a word's 32 pairs evenly over the units. Both values are
+synthesized once with the same settings, and we keep the one whose cell count,
+buffers and ties aside, comes nearer 50,000, without cutting any function. The
+counts and the choice go into the first-synthesis run record, and ``PARAMS``
+reports P.
+
+The iteration bound follows P. At P = 32 it is 324 cycles, the specification's
+goal for ``bench_iteration_cycles`` as locked. At P = 16 it is 468 cycles, and
+the goal item stands in ``signoff/pending`` with that reason until the locked
+goal is restated.
+
+Size estimate
+~~~~~~~~~~~~~
+
+The estimate below is for P = 32 and comes before any synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Basis
+     - Flops
+     - Other cells
+   * - Butterfly array
+     - 32 units, three pipeline stages of about 56 bits, about 250 gates each
+     - 1,800
+     - 8,000
+   * - Read permutations
+     - two networks, outputs registered at 32 x 4 x 6 bits
+     - 800
+     - 9,000
+   * - Bank read data registers
+     - 4 x 384 bits, with the port arbitration
+     - 1,500
+     - 2,500
+   * - Write permutation and write data registers
+     - 4 x 384 bits
+     - 1,500
+     - 5,000
+   * - Cross-word hold and write assembly
+     - both words of a pair on each side
+     - 1,500
+     - 2,000
+   * - Early stop
+     - u and x decisions (2 x 512), two re-encoding stages of 512
+     - 2,000
+     - 5,500
+   * - Loader
+     - beat register, word packing, prior conversion
+     - 600
+     - 2,000
+   * - Output stream
+     - 512-bit buffer, status and output beat
+     - 600
+     - 1,500
+   * - Control
+     - scheduler, APB registers, crossings, reset synchronizers
+     - 500
+     - 3,500
+   * - Total
+     -
+     - 10,800
+     - 39,000
+
+That is about 11,000 flops and 39,000 other cells, or 50,000 in all. At P = 16
+the array and the read permutation outputs halve, which saves about 5,000
+cells.
+
+The specification's ``cells`` value is 100,000, twice the estimate, because
+synthesis settings alone move the count by half. The size check allows the
+synthesized netlist 1.5 times that value, 150,000 cells with buffers and ties
+aside. So the check only catches a gross error, and it is the rule for P that
+aims the design at 50,000.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a 3:2 rectangle with its long side east-west. The core is sized
+so that the standard-cell area of the synthesized netlist plus the area of the
+twelve macros is 48% of the core, which leaves room for the permutation wiring.
+The macro measures 16.720 um by 84.000 um in its LEF, or 1,404.48 um2, so the
+twelve take 16,853.76 um2. The Liberty states a smaller area (1,375.94 um2),
+which we do not use.
+
+A worked example for 6,000 um2 of standard cells:
+
+1. Cells and macros take 6,000 + 16,853.76 = 22,853.76 um2.
+2. The core is 22,853.76 / 0.48 = 47,612 um2.
+3. Its height is sqrt(47,612 / 1.5) = 178.2 um, and its width is
+   1.5 x 178.2 = 267.2 um.
+
+The macro row takes the north 84 um of that core, which leaves a band of
+267.2 um by 94.2 um for the logic. Each further 1,000 um2 of cells widens the
+core by about 6 um (7,000 um2 gives 273.0 um by 182.0 um). Note that the scan
+flops alone take about 3,900 um2 (10,800 ``SDFHx1`` at 0.3645 um2), so 6,000 um2
+holds only if the other cells average about 0.05 um2.
+
+The outline is fixed at RTL freeze. Its final figures are computed by this rule
+from the cell area of the first synthesis, and will be entered here from that
+run record.
+
+Macro row
+~~~~~~~~~
+
+The macro has all its signal pins on M4 along one of its 84 um edges, and it
+obstructs M1 to M4 only. In the LEF's own orientation the pins are on the west
+edge, with the read data (``rd_out``) from 0.0 to 36.6 um, the write data
+(``wd_in``) from 39.2 to 75.8 um, and the address, ``we_in``, ``ce_in`` and
+``clk`` from 78.4 to 83.6 um.
+
+The twelve macros sit in one row flush with the north core edge, in three lane
+slices of four. Slice m holds macro m of each group (``l_even``, ``l_odd``,
+``r_even``, ``r_odd``), which is word bits 128m + 127 to 128m. Messages 21 and
+42 straddle two macros, so they span two neighbouring slices.
+
+Within a slice the two L macros face each other across a shared pin channel of
+10 um, and so do the two R macros. The two pairs sit back to back, and so do
+neighbouring slices. Every macro is flipped so that its clock, address and
+enables are at its south end, toward the logic. A macro whose pins face east is
+rotated by 180 degrees (``S``), and one whose pins face west is mirrored north
+to south (``FS``).
+
+A left-sweep stage reads one L group and writes the other, and a right-sweep
+stage does the same with the R groups. The read and write data of a pair
+therefore meet at the south end of its own channel, and the read and write data
+registers sit there, in the band just below each channel mouth. The channels
+hold no standard cells.
+
+A slice is 16.72 + 10 + 16.72 + 16.72 + 10 + 16.72 = 86.88 um wide, and the row
+is 3 x 86.88 = 260.64 um. The example core of 267.2 um leaves 6.6 um beside
+it, so the channels cannot be widened by much.
+
+Channel tracks
+~~~~~~~~~~~~~~
+
+A channel serves the 2 x 267 pins of its two macros. The 22 clock, address and
+enable pins lie within 6 um of the south end and leave at once, so the channel
+carries the 512 data nets north to south on its vertical layers.
+
+.. list-table:: Tracks in a 10 um channel
+   :header-rows: 1
+
+   * - Layer
+     - Pitch (LEF)
+     - Tracks
+   * - M3
+     - 0.036 um
+     - 277
+   * - M5
+     - 0.048 um
+     - 208
+   * - M3 and M5
+     -
+     - 485
+   * - after the router's 0.25 adjustment
+     -
+     - 364
+
+The channel is 148 tracks short of the 512 nets. Even M7 (0.064 um, 156
+tracks) would bring it only to 481 after the adjustment. The buses therefore
+also leave over the macro row. A net rises from its M4 pin to M5 in the channel,
+jogs on M6 out over its macro, and runs south on M5 or M7 above the macro. Over
+one macro of 16.72 um, M5 offers 348 tracks and M7 261, or 261 and 196 after the
+adjustment, less the macro power straps on M5. A pair thus offers about 900
+tracks over its macros for the shortfall of about 150 nets. No clock wire
+crosses the row, because the macro clock pins face south, so M6 and M7 over the
+row are left to the buses.
+
+The channel width, the mouths and the density are judged at the first global
+route from its congestion map, which goes into a run record before RTL freeze.
+The row is redesigned if they overflow.
+
+Placement of the units
+~~~~~~~~~~~~~~~~~~~~~~
+
+The band south of the row holds the logic:
+
+- the read permutations, the butterfly array and the write permutation, each
+  part under the slice that holds its lanes
+- the loader in the west, beside the input pins
+- the early stop and the output stream in the east, beside the output pins
+- the scheduler in the middle of the band, since its addresses go to every
+  slice
+- the APB registers, the configuration crossing and the reset synchronizers in
+  the south, beside the APB pins
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Count
+   * - west
+     - ``in_valid``, ``in_ready``, ``in_first``, ``in_data[191:0]``
+     - 195
+   * - east
+     - ``out_valid``, ``out_ready``, ``out_data[63:0]``, ``out_last``
+     - 67
+   * - south
+     - ``core_clk``, ``core_rst_n``, the 83 ``apb_`` ports and the 20
+       ``scan_`` ports
+     - 105
+   * - north
+     - none
+     - 0
+
+``core_clk`` lies on the south edge within 15 um of the southwest corner,
+beside the modem's clock generator. The west and east pins are spread along the
+band's part of their edges, since the row fills the north 84 um.
+
+Clock tree
+----------
+
+Structure
+~~~~~~~~~
+
+``core_clk`` enters at the southwest corner. A buffered trunk on M6 and M7,
+under a non-default rule of double width and spacing, runs from there to the
+middle of the band and fans out to branch buffers, then to clock gates and leaf
+buffers near the registers. The macro clock pins lie along the south edge of the
+row, beside the channel-mouth registers, and join the register tree there rather
+than a tree of their own, so a macro and its data registers share a branch.
+
+The buffers and clock gates of the tree are SLVT, and the flops are LVT. Clock
+gates sit at the leaf level on the bank data registers, the butterfly pipeline,
+the early-stop and output buffers and the loader buffer. The kit's flow
+settings list the ``ICG`` and ``SDF`` cells as don't-use, so our flow removes
+them from that list.
+
+``apb_pclk`` enters on the south edge among the APB pins and feeds a small tree
+in the APB logic, held to the same limits.
+
+Insertion estimate
+~~~~~~~~~~~~~~~~~~
+
+We estimate an ideal tree to the farthest register from the SS Liberty of the
+kit (0.63 V, 100 C), stage by stage, with each stage's input slew taken from the
+stage before. The path runs about 350 um from the pin to the far end of the
+band. It takes four trunk segments of about 90 um, two to the middle of the band
+and two on to its east end, then a branch buffer, a clock gate and two leaf
+levels. The tree it implies reaches 4 x 6 x 4 x 4 x 28 = 10,752 flops, close
+to our estimate. Trunk wire is taken at 0.0122 kohm/um and 0.16 fF/um (the
+platform's M6 and M7 figures, at single width). Wire below the branch buffer is
+taken at the platform's clock-wire figures of 0.0514 kohm/um and 0.145 fF/um,
+which are higher. Wire delay is the Elmore delay to the farthest load.
+
+.. list-table:: Ideal tree to the farthest register at SS
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Load
+     - LVT (ps)
+     - SLVT (ps)
+   * - four trunk segments of 90 um
+     - ``BUFx16f``
+     - 17 to 23 fF
+     - 118.3
+     - 97.6
+   * - branch to six clock gates
+     - ``BUFx12f``
+     - 24 fF
+     - 32.2
+     - 26.6
+   * - clock gate to four leaf buffers
+     - ``ICGx4``
+     - 12 fF
+     - 39.8
+     - 32.2
+   * - leaf buffer to four leaf buffers
+     - ``BUFx8``
+     - 9 fF
+     - 41.9
+     - 33.6
+   * - leaf buffer to 28 flops
+     - ``BUFx8``
+     - 17 fF
+     - 41.7
+     - 34.2
+   * - cells
+     -
+     -
+     - 274
+     - 224
+   * - wire
+     -
+     -
+     - 36
+     - 37
+
+With the aging derate, cells count 1.092 times and wire 1.05 times:
+
+- LVT: 1.092 x 274 + 1.05 x 36 = 337 ps
+- SLVT: 1.092 x 224 + 1.05 x 37 = 283 ps
+
+An LVT tree leaves only 13 ps of the 350 ps limit for the balancing, the
+real wire routes and the detour around the macro row, while an SLVT tree leaves
+67 ps. The slew at the flops stays near 34 ps in LVT, within the 45 ps limit.
+
+Limits
+~~~~~~
+
+After the tree and on the routed design, at SS with the aging derate, both
+clocks must meet these limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+   * - insertion delay
+     - 350 ps
+   * - skew
+     - 80 ps
+   * - transition on clock nets
+     - 45 ps
+   * - registers on port paths
+     - within 30 ps of the mean clock arrival, at every corner
+
+The input registers lie near the clock entry and the output registers at the
+far end of the band. Both therefore need their branches balanced to the mean
+arrival rather than left at their natural one. Our clock insertion and skew
+script checks insertion and skew, and the sign-off checks the transitions and
+the port registers.
+
+Clock wire by layer
+~~~~~~~~~~~~~~~~~~~
+
+A leaf net is a clock net that drives a register or macro clock pin, and every
+other clock net is a trunk net (the port net, and the nets of the trunk, branch
+and clock-gate inputs). Leaf nets may route on M2 to M7. Trunk nets route on M6
+and M7. A segment of a trunk net on M1 to M5 counts as pin access when every
+point of it lies within 2 um of one of that net's own pins, driver or load, and
+any other trunk wire below M6 is an error. The clock-wire-by-layer report lists
+each clock net's wire length by layer and the trunk wire below M6 outside pin
+access, which must be zero.
+
+Power grid and IR drop
+----------------------
+
+The grid has these layers:
+
+- M1 and M2 rails along the cell rows
+- sparse straps on M5, M6 and M7, so that the buses keep M2 to M5 and the clock
+  trunks keep M6 and M7
+- wide straps on M8 and M9 that carry the current, with the M9 straps as the
+  block's supply pins (M8 and M9 carry no signal)
+- over the macro row, M5 straps that join each macro's M4 power pins, shared
+  with the buses that leave over the row
+
+The static drop budget is 2% of the supply on each rail, so 12.6 mV on ``VDD``
+and 12.6 mV on ``VSS`` at 0.63 V. The block is flat and owns its whole budget.
+The modem top keeps its own share above the M9 pins.
+
+The macro Liberty gives each clock edge 1.345 pJ of internal energy and
+128.9 uW of leakage.
+
+.. list-table:: Power of the macros
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - clock pin, 2 x 1.345 pJ a cycle at 1.1 GHz
+     - 2.96 mW
+   * - leakage
+     - 0.13 mW
+   * - Liberty power of one macro
+     - 3.1 mW
+   * - the specification's figure for an active macro
+     - 3.0 mW
+   * - one macro
+     - 6.1 mW (9.7 mA at 0.63 V)
+   * - the row of twelve
+     - 73 mW (116 mA at 0.63 V)
+
+The data and address pins add 0.013 pJ a transition, a few tenths of a
+milliwatt at the workload's activity, which the sign-off power run takes from
+the workload. The macro Liberty is a typical-only view (0.7 V, 25 C), so these
+figures are estimates.
+
+The row alone therefore needs an effective resistance below
+12.6 mV / 116 mA = 0.11 ohm from the M9 pins to the macro pins, and the current
+of the cells, which the first workload power run gives, comes on top. The M5
+straps over each macro are placed where they leave its bus tracks free. The
+sign-off ``ir`` check judges the grid at the workload's power.
+
+Constraints
+-----------
+
+The constraints are written by clock and interface, one file per mode
+(``constraints/func.sdc`` and ``constraints/shift.sdc``), in ps and fF.
+
+Clocks and derates
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``core_clk``
+     - 909 ps
+     - 10 ns
+     - 30 ps
+     - 8 ps
+   * - ``apb_pclk``
+     - 5 ns, asynchronous to ``core_clk``
+     - 10 ns
+     - 30 ps
+     - 8 ps
+
+The derates are 5% OCV with the 4% aging on top of the late side. The aging
+also lands on capture clock paths for hold, because those paths are late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Late
+     - Early
+   * - cells
+     - 1.092
+     - 0.95
+   * - nets
+     - 1.05
+     - 0.95
+   * - macro (typical-only view, 10%)
+     - 1.144
+     - 0.90
+
+The maximum transition is 90 ps on data nets and 45 ps on clock nets. In
+``func`` case analysis holds ``scan_en`` and ``scan_mode`` at 0, and in
+``shift`` at 1.
+
+Ports
+~~~~~
+
+Port delays count from the mean clock arrival at the registers, so the SDC is
+read again after the clock tree is built. Every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Clock
+     - Maximum input and output delay
+   * - ``in_*`` (``in_ready`` too)
+     - ``func``
+     - ``core_clk``
+     - 360 ps
+   * - ``out_*`` (``out_ready`` too)
+     - ``func``
+     - ``core_clk``
+     - 450 ps
+   * - ``apb_*`` apart from the clock and reset
+     - ``func``
+     - ``apb_pclk``
+     - 2.5 ns
+   * - ``scan_in``, ``scan_out``
+     - ``func``
+     - the clock of the chain
+     - 40% of that clock's period (364 ps or 2.0 ns)
+   * - every timed port
+     - ``shift``
+     - either
+     - 40% of 10 ns, 4.0 ns
+
+Every input is driven by a ``BUFx2_ASAP7_75t_L``, the clocks included, and every
+output drives 5 fF.
+
+Crossings and resets
+~~~~~~~~~~~~~~~~~~~~
+
+Every crossing path and both reset inputs are bounded by ``set_max_delay`` of
+909 ps with ``-ignore_clock_latency``, together with ``set_false_path -hold``.
+From APB to core this covers the configuration holding word, its request and
+the status acknowledge. From core to APB it covers the status holding word, its
+request, the configuration acknowledge and the need level. It also covers
+``core_rst_n`` and ``apb_presetn`` into their synchronizers. The bound is one
+core period, while the receiver captures a holding word three core edges
+(2.7 ns) or three APB edges (15 ns) after the request rises, so a word settles
+long before it is used. Each exception carries its reason in a comment.
+
+Worked port budget
+~~~~~~~~~~~~~~~~~~
+
+For ``in_data``, the path from the port to the loader's beat register has:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - clock period
+     - 909
+   * - setup uncertainty
+     - -30
+   * - input delay
+     - -360
+   * - left for the path and the register
+     - 519
+   * - setup of ``SDFHx1`` at SS
+     - about -26
+   * - capture register up to 30 ps ahead of the mean arrival
+     - -30
+   * - port driver ``BUFx2`` into about 4 fF, derated
+     - about -33
+   * - left for wire and logic
+     - about 430
+
+So the beat register must sit close to the west pins, and ``in_valid`` and
+``in_first`` have room for about ten gates of loader control ahead of their
+registers. On the output side, ``out_data`` has 909 - 30 - 450 = 429 ps, from
+which a clock-to-output of about 83 ps (derated) and the same 30 ps of arrival
+offset leave about 316 ps for the wire to the east pins.
+
+Verification
+------------
+
+The reference model (``model/polar_model.py``) implements the decoding rule of
+section "Decoding algorithm" bit for bit. The case generator
+(``tests/cases/make_cases.py``) runs it and writes the input and expected beats
+of every run into ``tests/cases``, and those generated files are committed with
+it. The testbench (``tb/polar_decoder_tb.sv``) is self-checking.
+It drives both streams and the APB port, compares every output beat with the
+model's, and accepts either outcome wherever the interface document allows two.
+
+The testbench is written from the interface document alone, by an engineer who
+writes none of the RTL, so that a misreading of the interface does not pass into
+both.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+     - Checks
+   * - ``test=workload``
+     - twelve code words of N = 512 back to back, ``ITER_CAP`` = 4,
+       ``ES_EN`` = 0, ``out_ready`` held high
+     - every beat, and prints ``FIGURE iteration_cycles``, the mean interval
+       between status beats from the fourth one on, divided by the cap and
+       rounded up
+   * - ``test=lengths``
+     - every length from 32 to 512, code words that stop early and code words
+       that run to the cap, LLRs of -32
+     - every beat, bit for bit
+   * - ``test=caps``
+     - ``ITER_CAP`` 0, 1, 2 and 63 with several normalizations, lengths up to
+       512
+     - every beat, so that early iterations show at the port
+   * - ``test=backpressure``
+     - ``out_ready`` low at random and for stretches of up to 3,000 cycles,
+       gaps in ``in_valid``
+     - no beat lost or repeated, order kept, input stalls when both slots
+       are full
+   * - ``test=config``
+     - ``CONFIG`` writes at random times while code words load, decode and
+       drain, two writes in quick succession, the same value twice
+     - old or new configuration as the interface allows
+   * - ``test=registers``
+     - reset values, writes of all ones, writes to read-only registers, reads
+       and writes of unmapped addresses, traffic between them
+     - read data, ``apb_pslverr``, whole ``STATUS`` and ``COUNT`` pairs
+   * - ``test=framing``
+     - ``log2n`` outside 5 to 9, ``in_first`` = 1 in mid code word, beats with
+       ``in_first`` = 0 before a descriptor, reserved bits set
+     - length-error output in its place, partial code word dropped, the loader
+       resynchronizes on ``in_first``
+   * - ``test=core_reset``
+     - ``core_rst_n`` alone, asserted between clock edges in mid code word,
+       with the sender dropping or holding its beat, with the output buffer
+       full and ``out_ready`` low, and during a status transfer, after an odd
+       and an even number of ``CONFIG`` writes, then a descriptor and an APB
+       read in the first cycle after the reset ends
+     - no handshake completes that the block then drops, ``out_valid`` stays
+       low until a new code word completes, the stream resumes at the next
+       ``in_first``, ``STATUS`` and ``COUNT`` read whole
+   * - ``test=apb_reset``
+     - ``apb_presetn`` alone, between clock edges, in mid traffic with a
+       transfer waiting, around the configuration request edge and while
+       idle, after an odd and an even number of writes, then a stream beat and
+       an APB transfer in the first cycle after the reset ends
+     - ``apb_pready`` low in reset, ``CONFIG`` back to its reset value,
+       decoding goes on and takes the default, no mixture of old and new bits
+
+Every run ends with ``BENCH PASS`` when it passes, has a watchdog, and all runs
+together take under 40 seconds. The workload run also gives the activity for the
+sign-off power check.
+
+A short four-state simulation in Icarus Verilog holds both resets for eight
+edges of their clocks, then releases them and runs an N = 32 code word and an
+APB read. From the third edge after a domain's reset pin falls, ``in_ready``,
+``out_valid``, ``out_last``, ``apb_pready`` and ``apb_pslverr`` must never be
+unknown.
+
+The sign-off is ``signoff run signoff/polar_decoder.toml``, which
+``make signoff`` runs after rebuilding the design to GDS, together with our own
+scripts. On every landing CI runs
+``signoff run signoff/polar_decoder.toml --only lock,design,bench``, with
+mutants from the first landing whose testbench passes and coverage from RTL
+freeze on. CI also runs ``signoff run signoff/polar_decoder.toml --early`` on
+the design that it placed.
