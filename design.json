@@ -30,8 +30,10 @@
     "files": ["tb/polar_decoder_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 10,
+    "plusargs": ["+test=workload", "+test=lengths", "+test=caps", "+test=backpressure",
+                 "+test=config", "+test=registers", "+test=framing", "+test=core_reset",
+                 "+test=apb_reset", "+test=mixed"]
   },
   "spec": "doc/specification.rst",
   "model": "model/polar_model.py",

@@ -291,9 +291,10 @@ that the logic, the clock-gate enables and the port gating all enter and leave
 reset on a clock edge of their own domain.
 
 - ``in_ready``, ``out_valid`` and ``apb_pready`` are each the AND of a register
-  and the domain's delayed reset. They fall within three edges of the domain's
-  clock after the reset pin falls, and on a clock edge, so a beat or transfer
-  either completes normally on an edge before that or does not complete at all.
+  and the domain's delayed reset. Counting the first edge of the domain's
+  clock after the reset pin falls as edge 1, they fall just after edge 2. A beat
+  or transfer on edge 1 or 2 completes normally, and none completes on edge 3 or
+  later until the reset has ended.
 - After ``core_rst_n`` rises, the core leaves reset after four ``core_clk``
   edges. After ``apb_presetn`` rises, the APB side leaves reset after four
   ``apb_pclk`` edges.
