@@ -315,7 +315,9 @@ reset on a clock edge of their own domain.
    * - APB only
      - ``apb_pready`` is low while the APB side is in reset, so a transfer in
        progress waits. ``CONFIG`` returns to its reset value, and ``STATUS`` and
-       ``COUNT`` read as 0 until the next code word completes. Decoding goes
+       ``COUNT`` read as 0 until the next status transfer arrives. That
+       transfer can carry the last code word that completed before the reset,
+       when its transfer was in flight during the reset. Decoding goes
        on. The core receives the reset value of ``CONFIG`` within 50 ns of the
        end of the APB reset and uses it for code words that start decoding
        after that.

@@ -254,6 +254,11 @@ Configuration crosses from APB to core by a four-phase handshake of levels.
   request is high and its acknowledge is low, then raises the acknowledge and
   drops the need level. It drops the acknowledge when the request falls. The
   need level is high from the core reset until the first capture.
+- A request that is already high when the core leaves reset may have waited
+  through the reset and carry a word older than a later ``CONFIG`` write. The
+  core acknowledges such a request without capturing it, and captures only a
+  request that it has seen low since its reset. Its need level then brings a
+  fresh word, so ``in_ready`` never opens on a stale configuration.
 
 Status crosses back the same way, with a 36-bit holding word (the 20 status bits
 and the 16-bit count). The core loads a newest-status register whenever a code
