@@ -33,7 +33,7 @@
     "seconds": 10,
     "plusargs": ["+test=workload", "+test=lengths", "+test=caps", "+test=backpressure",
                  "+test=config", "+test=registers", "+test=framing", "+test=core_reset",
-                 "+test=apb_reset", "+test=mixed"]
+                 "+test=apb_reset", "+test=mixed", "+test=gating", "+test=crossing"]
   },
   "spec": "doc/specification.rst",
   "model": "model/polar_model.py",

@@ -17,6 +17,7 @@ module polar_decoder_tb;
   localparam int MAX_EVENTS = 256;
   localparam int MAX_STATUS = 1024;
   localparam int ERROR_LIMIT = 10;
+  localparam int GATE_EDGES = 8;
 
   // Layout of the case files, as written by tests/cases/make_cases.py
   localparam int META_SIZE = 32;
@@ -135,13 +136,13 @@ module polar_decoder_tb;
   longint core_cycle = 0;
   int core_low_edges = 0;
   int core_high_edges = 0;
+  int core_fall_edges = 0;
   int core_epoch = 0;
   bit core_armed = 1'b0;
   bit in_fired = 1'b0;
   bit last_out_valid;
   bit last_out_ready;
   logic [64:0] last_out_beat;
-  int last_epoch;
   int queue_word [$];
   realtime queue_descriptor_time [$];
   int head_beat;
@@ -158,14 +159,28 @@ module polar_decoder_tb;
   longint status_cycle [0:MAX_STATUS-1];
   int status_total;
 
+  // Ports at the edges after the core reset pin fell (index 1 is edge 1)
+  bit gate_ready [1:GATE_EDGES];
+  bit gate_valid [1:GATE_EDGES];
+  bit gate_in_fire [1:GATE_EDGES];
+  bit gate_out_fire [1:GATE_EDGES];
+
+  // Junk beats (in_first = 0) offered instead of the case's beats
+  bit junk_mode = 1'b0;
+  bit in_junk = 1'b0;
+  int junk_taken = 0;
+
   // APB side bookkeeping
   realtime apb_edge_time;
   int apb_low_edges = 0;
   int apb_high_edges = 0;
+  int apb_fall_edges = 0;
   bit apb_armed = 1'b0;
   bit apb_done = 1'b0;
   logic [31:0] apb_done_data;
   bit apb_done_error;
+  int apb_done_fall_edge;
+  int apb_done_high_edges;
   bit apb_setup_normal;
   logic [31:0] config_register;
 
@@ -350,6 +365,9 @@ module polar_decoder_tb;
   endfunction
 
   // Core clock monitor: handshakes, reset windows, protocol and comparison
+  always @(negedge core_rst_n)
+    core_fall_edges = 0;
+
   always @(posedge core_clk) begin
     bit quiet;
     bit in_fire;
@@ -364,6 +382,7 @@ module polar_decoder_tb;
 
     core_edge_time = $realtime;
     core_cycle++;
+    core_fall_edges++;
     if (!core_rst_n) begin
       core_low_edges++;
       core_high_edges = 0;
@@ -378,6 +397,16 @@ module polar_decoder_tb;
     out_fire = core_armed && out_valid && out_ready;
     in_fired = in_fire;
 
+    // Counting the first edge after the pin fell as edge 1, the port gating
+    // closes just after edge 2 and stays closed until four edges after the rise.
+    quiet = (!core_rst_n || core_high_edges <= 4) && core_fall_edges >= 3;
+    if (core_fall_edges <= GATE_EDGES && (!core_rst_n || core_high_edges <= 4)) begin
+      gate_ready[core_fall_edges] = in_ready;
+      gate_valid[core_fall_edges] = out_valid;
+      gate_in_fire[core_fall_edges] = in_fire;
+      gate_out_fire[core_fall_edges] = out_fire;
+    end
+
     if (core_armed) begin
       // Unknown values on control outputs
       if ($isunknown({in_ready, out_valid, out_last}))
@@ -387,14 +416,14 @@ module polar_decoder_tb;
         report("unknown out_data while out_valid");
 
       // No handshake while the core is in reset
-      quiet = (!core_rst_n && core_low_edges >= 4) || (core_rst_n && core_high_edges <= 4);
       if (quiet && (in_ready || out_valid))
         report($sformatf("in_ready %b out_valid %b at edge %0d after core_rst_n %s",
-                         in_ready, out_valid, core_rst_n ? core_high_edges : core_low_edges,
+                         in_ready, out_valid, core_rst_n ? core_high_edges : core_fall_edges,
                          core_rst_n ? "rose" : "fell"));
 
-      // A beat offered must hold until it transfers
-      if (core_rst_n && last_epoch == core_epoch && last_out_valid && !last_out_ready) begin
+      // A beat offered must hold until it transfers, at edges 1 and 2 of a
+      // reset included
+      if (!quiet && last_out_valid && !last_out_ready) begin
         if (!out_valid)
           report("out_valid fell before out_ready");
         else if ({out_last, out_data} !== last_out_beat)
@@ -405,10 +434,11 @@ module polar_decoder_tb;
     last_out_valid = out_valid;
     last_out_ready = out_ready;
     last_out_beat = {out_last, out_data};
-    last_epoch = core_epoch;
 
     // Input beat transferred
-    if (in_fire) begin
+    if (in_fire && in_junk) begin
+      junk_taken++;
+    end else if (in_fire) begin
       entry = stimulus[in_index];
       group = group_of_beat[in_index];
       if (in_first !== entry[FIRST_BIT] || in_data !== entry[191:0])
@@ -497,9 +527,14 @@ module polar_decoder_tb;
                        $realtime - apb_edge_time));
 
   // APB clock monitor
+  always @(negedge apb_presetn)
+    apb_fall_edges = 0;
+
   always @(posedge apb_pclk) begin
     bit quiet;
+    bit window;
     apb_edge_time = $realtime;
+    apb_fall_edges++;
     if (!apb_presetn) begin
       apb_low_edges++;
       apb_high_edges = 0;
@@ -509,21 +544,29 @@ module polar_decoder_tb;
     end
     if (!apb_armed && !apb_presetn && apb_low_edges >= 4)
       apb_armed = 1'b1;
+    window = !apb_presetn || apb_high_edges <= 4;
 
     apb_done = 1'b0;
     if (apb_armed) begin
       if ($isunknown({apb_pready, apb_pslverr}))
         report($sformatf("unknown APB output: pready %b pslverr %b", apb_pready, apb_pslverr));
 
-      quiet = (!apb_presetn && apb_low_edges >= 4) || (apb_presetn && apb_high_edges <= 4);
+      // Gating closes just after edge 2 of the reset, as on the core side
+      quiet = window && apb_fall_edges >= 3;
       if (quiet && apb_pready)
         report($sformatf("apb_pready high at edge %0d after apb_presetn %s",
-                         apb_presetn ? apb_high_edges : apb_low_edges,
+                         apb_presetn ? apb_high_edges : apb_fall_edges,
                          apb_presetn ? "rose" : "fell"));
 
-      // Setup phase: a transfer set up out of reset has no wait state
+      // CONFIG takes its reset value at the first edge in reset
+      if (!apb_presetn && apb_fall_edges == 3) begin
+        config_register = RESET_CONFIG;
+        add_config_event(RESET_CONFIG, $realtime, 1.0e9);
+      end
+
+      // A transfer set up outside reset, or at edge 1 of one, has no wait state
       if (apb_psel && !apb_penable)
-        apb_setup_normal = apb_presetn && apb_high_edges >= 5;
+        apb_setup_normal = !window || apb_fall_edges <= 1;
       if (apb_psel && apb_penable && !apb_pready && apb_setup_normal)
         report($sformatf("wait state on an APB transfer to %03h", apb_paddr));
 
@@ -531,6 +574,8 @@ module polar_decoder_tb;
         apb_done = 1'b1;
         apb_done_data = apb_prdata;
         apb_done_error = apb_pslverr;
+        apb_done_fall_edge = window ? apb_fall_edges : -1;
+        apb_done_high_edges = apb_presetn ? apb_high_edges : 0;
         if (!apb_pwrite && $isunknown(apb_prdata))
           report("unknown apb_prdata in a read");
         if (apb_pwrite && !apb_pslverr && apb_paddr == CONFIG_ADDRESS) begin
@@ -541,16 +586,14 @@ module polar_decoder_tb;
     end
   end
 
-  // APB reset of CONFIG, seen by the core within 50 ns of the reset's end
-  always @(negedge apb_presetn)
-    if (apb_armed) begin
-      config_register = RESET_CONFIG;
-        add_config_event(RESET_CONFIG, $realtime, 1.0e9);
-    end
-
+  // The reset value of CONFIG reaches the core within 50 ns of the reset's end
   always @(posedge apb_presetn)
-    if (apb_armed && event_count > 0)
-      event_deadline[event_count - 1] = $realtime + 8 * APB_HALF_NS + APB_RESET_SETTLE_NS;
+    if (apb_armed) begin
+      if (apb_fall_edges < 3)
+        report("bench: APB reset pin low for fewer than three edges");
+      else if (event_count > 0)
+        event_deadline[event_count - 1] = $realtime + 8 * APB_HALF_NS + APB_RESET_SETTLE_NS;
+    end
 
   // Input driver, acting after each core edge
   initial begin
@@ -563,9 +606,12 @@ module polar_decoder_tb;
       #(core_drive_ns);
       if (in_valid && in_fired) begin
         in_valid = 1'b0;
-        in_index++;
+        if (!in_junk)
+          in_index++;
       end
-      if (!in_valid && !in_pause && in_index < in_end && random_below(100) >= in_gap_percent)
+      if (!in_valid && junk_mode)
+        offer_junk();
+      else if (!in_valid && !in_pause && in_index < in_end && random_below(100) >= in_gap_percent)
         offer_beat();
       else if (!in_valid) begin
         // idle inputs carry junk, in_first included
@@ -578,8 +624,16 @@ module polar_decoder_tb;
 
   function automatic void offer_beat();
     in_valid = 1'b1;
+    in_junk = 1'b0;
     in_first = stimulus[in_index][FIRST_BIT];
     in_data = stimulus[in_index][191:0];
+  endfunction
+
+  function automatic void offer_junk();
+    in_valid = 1'b1;
+    in_junk = 1'b1;
+    in_first = 1'b0;
+    in_data = {6{random_word()}};
   endfunction
 
   // Output sink
@@ -724,9 +778,12 @@ module polar_decoder_tb;
 
   // Resets, asserted and released between clock edges
 
-  task automatic core_reset_assert();
+  // offset: fraction of a period after a core_clk edge, random when negative
+  task automatic core_reset_assert(real offset = -1.0);
+    if (offset < 0.0)
+      offset = 0.25 + 0.5 * random_below(100) / 100.0;
     @(posedge core_clk);
-    #(period_ns * (0.25 + 0.5 * random_below(100) / 100.0));
+    #(period_ns * offset);
     core_rst_n = 1'b0;
     core_epoch++;
     $display("%0.3f ns: core_rst_n low at input beat %0d (group %0d), %0d code word(s) waiting, out_valid %b out_ready %b",
@@ -745,9 +802,12 @@ module polar_decoder_tb;
     words_since_core_reset = 0;
   endtask
 
-  task automatic apb_reset_assert();
+  // offset: ns after an apb_pclk edge, random when negative
+  task automatic apb_reset_assert(real offset = -1.0);
+    if (offset < 0.0)
+      offset = 0.7 + 3.0 * random_below(100) / 100.0;
     @(posedge apb_pclk);
-    #(0.7 + 3.0 * random_below(100) / 100.0);
+    #(offset);
     apb_presetn = 1'b0;
     $display("%0.3f ns: apb_presetn low, %0d code word(s) waiting", $realtime, queue_word.size());
   endtask
@@ -909,8 +969,11 @@ module polar_decoder_tb;
   endtask
 
   task automatic test_registers();
-    logic [11:0] unmapped [0:6];
-    unmapped = '{12'h010, 12'h014, 12'h001, 12'h002, 12'h803, 12'hFFC, 12'h100};
+    logic [11:0] unmapped [0:16];
+    logic [31:0] others [0:4];
+    unmapped = '{12'h001, 12'h002, 12'h003, 12'h010, 12'h014, 12'h020, 12'h040, 12'h080, 12'h100,
+                 12'h200, 12'h400, 12'h800, 12'h803, 12'h808, 12'h80C, 12'hFFC, 12'hFFF};
+    others = '{32'h0000_0302, RESET_CONFIG, 32'h0000_0000, 32'hFFFE_FBC2, 32'h0001_0001};
 
     // Reset values
     apb_read(CONFIG_ADDRESS, RESET_CONFIG);
@@ -922,15 +985,19 @@ module polar_decoder_tb;
     apb_write(CONFIG_ADDRESS, 32'hFFFF_FFFF);
     apb_read(CONFIG_ADDRESS, CONFIG_FIELDS);
 
-    // Read-only and unmapped addresses
-    apb_write(STATUS_ADDRESS, 32'hFFFF_FFFF, 1'b1);
-    apb_write(COUNT_ADDRESS, 32'h0000_FFFF, 1'b1);
-    apb_write(PARAMS_ADDRESS, 32'h0000_0000, 1'b1);
-    foreach (unmapped[i]) begin
-      apb_write(unmapped[i], 32'h0000_0000, 1'b1);
-      apb_read(unmapped[i], 32'h0, 1'b1);
+    // Read-only and unmapped addresses, written with values that CONFIG
+    // would show. The walking-one addresses each differ from CONFIG in one bit.
+    foreach (others[k]) begin
+      apb_write(STATUS_ADDRESS, others[k], 1'b1);
+      apb_write(COUNT_ADDRESS, others[k], 1'b1);
+      apb_write(PARAMS_ADDRESS, others[k], 1'b1);
+      apb_read(CONFIG_ADDRESS, CONFIG_FIELDS);
     end
-    apb_read(CONFIG_ADDRESS, CONFIG_FIELDS);
+    foreach (unmapped[i]) begin
+      apb_write(unmapped[i], others[i % 5], 1'b1);
+      apb_read(unmapped[i], 32'h0, 1'b1);
+      apb_read(CONFIG_ADDRESS, CONFIG_FIELDS);
+    end
     apb_read(STATUS_ADDRESS, 32'h0);
     apb_read(COUNT_ADDRESS, 32'h0);
     apb_read(PARAMS_ADDRESS, PARAMS_VALUE);
@@ -943,6 +1010,8 @@ module polar_decoder_tb;
     check_status_registers();
     apb_write(CONFIG_ADDRESS, configs[2] | 32'hFFFE_F8C0);
     apb_read(CONFIG_ADDRESS, configs[2]);
+    apb_write(COUNT_ADDRESS, CONFIG_FIELDS, 1'b1);
+    apb_write(12'h800, RESET_CONFIG, 1'b1);
     settle_config();
     send_groups(group_count);
     wait_idle();
@@ -995,6 +1064,34 @@ module polar_decoder_tb;
         expect_first_cycle_descriptor(released);
       join
     end
+  endtask
+
+  // Core reset while the sender holds the given beat of a group valid. The
+  // beat is offered after edge 2 of the reset, so it waits through the reset
+  // and is then taken and discarded with the rest of its code word.
+  task automatic core_reset_holding(int group, int beat, real offset, int resume_group);
+    longint start;
+    wait_idle();
+    in_end = group_start[group] + beat;
+    start = core_cycle;
+    while (in_index < in_end || in_valid) begin
+      core_step();
+      if (core_cycle - start > 50000) begin
+        report($sformatf("input stalled before beat %0d of group %0d", beat, group));
+        finish_fail();
+      end
+    end
+    core_reset_assert(offset);
+    repeat (2)
+      @(posedge core_clk);
+    in_end = group_start[resume_group];
+    repeat (20)
+      core_step();
+    if (!in_valid || in_index != group_start[group] + beat)
+      report($sformatf("beat %0d of group %0d was not held through the core reset", beat, group));
+    core_reset_release();
+    wait_idle();
+    check_status_registers();
   endtask
 
   task automatic test_core_reset();
@@ -1062,6 +1159,19 @@ module polar_decoder_tb;
     wait_idle();
     check_status_registers();
     apb_read(CONFIG_ADDRESS, configs[1]);
+
+    // Held beats: second mask beat of N = 512, last LLR beats of N = 128 and
+    // N = 32, and an LLR beat of N = 256 that would pass for a descriptor of
+    // N = 32 with enough beats behind it to complete
+    ready_mode = 2;
+    ready_percent = 80;
+    in_gap_percent = 5;
+    core_reset_holding(phase_start[4] + 1, 2, 0.1, phase_start[4] + 3);
+    core_reset_holding(phase_start[4] + 3, 5, 0.5, phase_start[4] + 5);
+    core_reset_holding(phase_start[4] + 5, 2, 0.93, phase_start[4] + 7);
+    if (stimulus[group_start[phase_start[4] + 7] + 6][3:0] != 4'd5)
+      report("bench: held beat of the last core reset does not look like a descriptor");
+    core_reset_holding(phase_start[4] + 7, 6, 0.3, group_count);
   endtask
 
   task automatic test_apb_reset();
@@ -1122,6 +1232,275 @@ module polar_decoder_tb;
     apb_read(STATUS_ADDRESS, 32'h0);
     apb_read(COUNT_ADDRESS, 32'h0);
     apb_read(CONFIG_ADDRESS, RESET_CONFIG);
+    send_groups(group_count);
+    wait_idle();
+    check_status_registers();
+  endtask
+
+  // Core reset with a code word waiting in the output buffer and junk beats
+  // streaming, so that in_ready and out_valid are high when the pin falls.
+  // Edges 1 and 2 still transfer (the output beats only when drain is set),
+  // edge 3 and later do not.
+  task automatic core_gating(int group, real offset, bit drain);
+    longint start;
+    ready_mode = 0;
+    send_groups(group + 1);
+    start = core_cycle;
+    while (queue_word.size() == 0 || !out_valid || in_index < in_end) begin
+      core_step();
+      if (core_cycle - start > 20000) begin
+        report($sformatf("code word of group %0d never reached the output", group));
+        finish_fail();
+      end
+    end
+    junk_mode = 1'b1;
+    repeat (12)
+      core_step();
+    if (!in_ready || !out_valid)
+      report($sformatf("in_ready %b out_valid %b before the core reset, expected both high",
+                       in_ready, out_valid));
+
+    core_reset_assert(offset);
+    if (drain) begin
+      ready_mode = 1;
+      out_ready = 1'b1;
+    end
+    repeat (GATE_EDGES)
+      @(posedge core_clk);
+    #(core_late_ns);
+    for (int e = 1; e <= GATE_EDGES; e++) begin
+      if (e <= 2 && !(gate_ready[e] && gate_in_fire[e] && gate_valid[e] && gate_out_fire[e] == drain))
+        report($sformatf("edge %0d after core_rst_n fell (%0.2f of a period after an edge): in_ready %b taken %b out_valid %b taken %b, expected 1 1 1 %b",
+                         e, offset, gate_ready[e], gate_in_fire[e], gate_valid[e], gate_out_fire[e], drain));
+      if (e > 2 && (gate_ready[e] || gate_valid[e]))
+        report($sformatf("edge %0d after core_rst_n fell (%0.2f of a period after an edge): in_ready %b out_valid %b, expected 0 0",
+                         e, offset, gate_ready[e], gate_valid[e]));
+    end
+    core_reset_release();
+
+    // junk before the next descriptor is taken and discarded
+    start = junk_taken;
+    while (junk_taken < start + 5)
+      core_step();
+    junk_mode = 1'b0;
+  endtask
+
+  // APB reset falling between edges 0 and 1, counted as in the interface,
+  // around one transfer whose access phase is at the given edge. Edges 1 and 2
+  // complete, and a later access phase waits for the end of the reset.
+  task automatic apb_gating(real offset, int access_edge, int kind, logic [31:0] value);
+    logic [31:0] previous;
+    logic [31:0] read_data;
+    logic [31:0] want;
+    bit error;
+    bit write;
+    logic [11:0] address;
+    previous = config_register;
+    write = kind == 2;
+    address = kind == 0 ? PARAMS_ADDRESS : CONFIG_ADDRESS;
+    apb_step();
+    fork
+      begin
+        repeat (access_edge + 3)
+          apb_step();
+        apb_access(write, address, value, read_data, error);
+      end
+      begin
+        repeat (6)
+          @(posedge apb_pclk);
+        #(offset);
+        apb_presetn = 1'b0;
+        repeat (10)
+          @(posedge apb_pclk);
+        apb_reset_release();
+      end
+    join
+
+    // completion edge and data
+    if (access_edge <= 2 && apb_done_fall_edge != access_edge)
+      report($sformatf("APB %s of %03h with its access phase at edge %0d of the reset (%0.3f ns after an edge) completed at edge %0d",
+                       write ? "write" : "read", address, access_edge, offset,
+                       apb_done_fall_edge));
+    if (access_edge > 2 && (apb_done_fall_edge >= 0 || apb_done_high_edges < 5))
+      report($sformatf("APB %s of %03h with its access phase at edge %0d of the reset (%0.3f ns after an edge) completed inside the reset",
+                       write ? "write" : "read", address, access_edge, offset));
+    want = kind == 0 ? PARAMS_VALUE : write ? 32'h0 : access_edge <= 2 ? previous : RESET_CONFIG;
+    if (error !== 1'b0 || (!write && read_data !== want))
+      report($sformatf("APB %s of %03h at edge %0d of the reset: %08h pslverr %b, expected %08h pslverr 0",
+                       write ? "write" : "read", address, access_edge, read_data, error, want));
+
+    // a write held across the reset lands after it
+    want = write && access_edge > 2 ? value & CONFIG_FIELDS : RESET_CONFIG;
+    apb_read(CONFIG_ADDRESS, want);
+  endtask
+
+  task automatic test_gating();
+    real core_offsets [0:8];
+    real apb_offsets [0:7];
+    core_offsets = '{0.02, 0.13, 0.25, 0.38, 0.5, 0.62, 0.75, 0.87, 0.98};
+    apb_offsets = '{0.013, 0.7, 1.3, 2.1, 2.5, 3.4, 4.2, 4.987};
+
+    // a cap of 1 keeps the code words short
+    write_config(configs[0]);
+    settle_config();
+    in_gap_percent = 0;
+    for (int k = 0; k < 18; k++)
+      core_gating(phase_start[0] + k, core_offsets[k % 9], k >= 9);
+    ready_mode = 2;
+    ready_percent = 80;
+    send_groups(phase_start[2]);
+    wait_idle();
+    check_status_registers();
+
+    // transfers at edges 1, 2 and 3 of APB resets
+    for (int k = 0; k < 8; k++)
+      for (int access = 1; access <= 3; access++)
+        apb_gating(apb_offsets[k], access, (k + access) % 3, configs[2 + (k % 2)]);
+    settle_config();
+    send_groups(group_count);
+    wait_idle();
+    check_status_registers();
+    apb_read(CONFIG_ADDRESS, config_register);
+  endtask
+
+  // Status of a code word as the model gives it under any CONFIG value that
+  // the code word may have decoded with
+  function automatic bit model_status(int group, logic [19:0] status);
+    int word;
+    int mask;
+    word = word_of_group[group];
+    mask = allowed_configs(group_descriptor_time[group], $realtime);
+    for (int c = 0; c < config_count; c++)
+      if (mask[c] && expected_beat(word, c, 8)[19:0] === status)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Core reset the given number of edges after a code word completes, while
+  // its status transfer may be in flight. STATUS and COUNT must then read the
+  // pair from before that code word or the pair that it made. The shift moves
+  // the completion against the APB clock.
+  task automatic status_reset(int group, int delay, real offset, real shift);
+    logic [19:0] old_status;
+    int old_count;
+    logic [31:0] status_read;
+    logic [31:0] count_read;
+    bit status_error;
+    bit count_error;
+    bit old_pair;
+    bit new_pair;
+
+    // first code word settles in STATUS and COUNT
+    send_groups(group + 1);
+    wait_idle();
+    check_status_registers();
+    old_status = last_status;
+    old_count = words_since_core_reset;
+
+    // The second enters the output buffer at the edge before out_valid
+    // rises, and updates the status there.
+    wait_ns(shift);
+    send_groups(group + 2);
+    @(posedge out_valid);
+    repeat (delay - 1)
+      @(posedge core_clk);
+    #(period_ns * offset);
+    core_rst_n = 1'b0;
+    core_epoch++;
+    $display("%0.3f ns: core_rst_n low %0d edges after a code word completed", $realtime, delay);
+    repeat (20)
+      core_step();
+    core_reset_release();
+    wait_ns(2 * CONFIG_SETTLE_NS);
+
+    apb_access(1'b0, STATUS_ADDRESS, '0, status_read, status_error);
+    apb_access(1'b0, COUNT_ADDRESS, '0, count_read, count_error);
+    if (status_error || count_error)
+      report("pslverr on a read of STATUS or COUNT");
+    old_pair = status_read == {12'h000, old_status} && count_read == 32'(old_count);
+    new_pair = model_status(group + 1, status_read[19:0]) && status_read[31:20] == 12'h000
+               && count_read == 32'(old_count + 1);
+    if (!old_pair && !new_pair)
+      report($sformatf("core reset %0d edges after a code word completed: STATUS %08h COUNT %08h, expected %05h %0d or the code word's status and %0d",
+                       delay, status_read, count_read, old_status, old_count, old_count + 1));
+    $display("%0.3f ns: core reset %0d edges after completion (shift %0.2f ns) left the %s pair",
+             $realtime, delay, shift, new_pair ? "new" : "old");
+  endtask
+
+  // APB reset around a CONFIG write, whose access phase is at the given edge
+  // of the reset (negative: before the pin falls), with code words decoding
+  task automatic config_reset(real offset, int access_edge, logic [31:0] old_value,
+                              logic [31:0] value, int last_group);
+    logic [31:0] read_data;
+    bit error;
+    write_config(old_value);
+    settle_config();
+    send_groups(last_group);
+    apb_step();
+    fork
+      begin
+        repeat (access_edge + 3)
+          apb_step();
+        apb_access(1'b1, CONFIG_ADDRESS, value, read_data, error);
+      end
+      begin
+        repeat (6)
+          @(posedge apb_pclk);
+        #(offset);
+        apb_presetn = 1'b0;
+        $display("%0.3f ns: apb_presetn low, CONFIG write at edge %0d", $realtime, access_edge);
+        repeat (8)
+          @(posedge apb_pclk);
+        apb_reset_release();
+      end
+    join
+    wait_ns(150.0);
+    apb_read(CONFIG_ADDRESS, access_edge > 2 ? value : RESET_CONFIG);
+  endtask
+
+  task automatic test_crossing();
+    int delays [0:17];
+    real offsets [0:4];
+    int group;
+    int count;
+    delays = '{1, 1, 1, 1, 2, 2, 2, 2, 3, 3, 4, 5, 7, 10, 15, 22, 30, 40};
+    offsets = '{0.07, 0.31, 0.55, 0.79, 0.93};
+
+    write_config(configs[0]);
+    settle_config();
+    ready_mode = 1;
+    in_gap_percent = 0;
+    for (int k = 0; k < 18; k++)
+      status_reset(phase_start[0] + 2 * k, delays[k], offsets[k % 5], 1.3 * (k % 4));
+
+    // STATUS and COUNT keep their pair through a core reset with nothing in flight
+    group = phase_start[0] + 36;
+    send_groups(group + 1);
+    wait_idle();
+    check_status_registers();
+    count = words_since_core_reset;
+    core_reset_assert();
+    repeat (5)
+      core_step();
+    apb_read(STATUS_ADDRESS, {12'h000, last_status});
+    apb_read(COUNT_ADDRESS, 32'(count));
+    repeat (15)
+      core_step();
+    core_reset_release();
+    wait_ns(2 * CONFIG_SETTLE_NS);
+    apb_read(STATUS_ADDRESS, {12'h000, last_status});
+    apb_read(COUNT_ADDRESS, 32'(count));
+    send_groups(group + 2);
+    wait_idle();
+    check_status_registers();
+
+    // APB resets around CONFIG writes while code words decode
+    ready_mode = 2;
+    ready_percent = 85;
+    in_gap_percent = 10;
+    for (int k = 0; k < 16; k++)
+      config_reset(k < 8 ? 0.013 + 0.61 * k : 4.987 - 0.53 * (k - 8), k % 8 - 3, configs[0],
+                   configs[1], phase_start[1] + 3 * (k + 1));
     send_groups(group_count);
     wait_idle();
     check_status_registers();
@@ -1206,7 +1585,6 @@ module polar_decoder_tb;
     last_out_valid = 1'b0;
     last_out_ready = 1'b0;
     last_out_beat = '0;
-    last_epoch = 0;
     head_beat = 0;
     head_mask = 0;
     head_seen = 1'b0;
@@ -1254,6 +1632,8 @@ module polar_decoder_tb;
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
       "mixed": test_mixed();
+      "gating": test_gating();
+      "crossing": test_crossing();
       default: report($sformatf("unknown test %s", test_name));
     endcase
 

@@ -58,13 +58,17 @@ class Case:
         self.groups.append((entries, complete))
 
     def word(self, log2n, snr, seed, rate=0.5, garbage=False, reserved=0,
-             minus32=False, junk=0, keep=None):
+             minus32=False, junk=0, keep=None, lookalike=None):
         size = 1 << log2n
         frozen = pm.frozen_mask(log2n, int(size * rate))
         source = pm.random_source(log2n, frozen, seed)
         llrs = pm.channel_llrs(pm.encode(source), snr, seed + 7919)
         if minus32:
             llrs = [-32 if llr == -31 else llr for llr in llrs]
+
+        # LLR beat that would pass for an N = 32 descriptor
+        if lookalike is not None:
+            llrs[32 * lookalike] = 5
         tag = (len(self.groups) * 37 + 11) & 0xFF
         beats = pm.input_beats(log2n, tag, frozen, llrs, reserved=reserved)
 
@@ -254,15 +258,20 @@ def framing():
     return case
 
 
-# Core resets in mid traffic, with a full output buffer and a held beat
+# Core resets in mid traffic, with a full output buffer and a held beat. The
+# last phase takes resets with the sender holding a mask beat, the last LLR
+# beat of a code word, or an LLR beat that looks like a descriptor.
 def core_reset():
     configs = [RESET_CONFIG, config_word(3, 5, 0), config_word(2, 1, 1), config_word(4, 2, 0)]
     case = Case("core_reset", configs)
-    sizes = [[7, 8, 6, 9, 5, 7], [8, 6, 9, 7, 5, 6], [9, 8, 7, 9, 6, 5], [6, 8, 9, 5, 7, 6]]
+    sizes = [[7, 8, 6, 9, 5, 7], [8, 6, 9, 7, 5, 6], [9, 8, 7, 9, 6, 5], [6, 8, 9, 5, 7, 6],
+             [6, 9, 5, 7, 7, 5, 6, 8, 6, 5]]
     for phase, plan in enumerate(sizes):
         case.phase()
         for index, log2n in enumerate(plan):
-            case.word(log2n, [1.0, 2.0, 0.0][index % 3], 8000 + 10 * phase + index)
+            lookalike = 3 if (phase, index) == (4, 7) else None
+            case.word(log2n, [1.0, 2.0, 0.0][index % 3], 8000 + 10 * phase + index,
+                      lookalike=lookalike)
     return case
 
 
@@ -275,6 +284,76 @@ def apb_reset():
         case.phase()
         for index, log2n in enumerate(plan):
             case.word(log2n, [1.0, 2.0, 0.0][index % 3], 9000 + 10 * phase + index)
+    return case
+
+
+# Reset gating: per pin offset, a code word waits in the output buffer while
+# the sender streams junk, and the core reset drops it. Then APB resets fall
+# around transfers, and the last phase decodes with whatever CONFIG is left.
+def gating():
+    configs = [config_word(1, 4, 1), RESET_CONFIG, config_word(3, 2, 0), config_word(5, 1, 0)]
+    case = Case("gating", configs)
+    case.phase()
+    for index in range(18):
+        case.word(5, 2.0, 11000 + index)
+    case.phase()
+    for index in range(2):
+        case.word(6 - index, 1.0, 11050 + index)
+    case.phase()
+    for index in range(4):
+        case.word([5, 6, 7, 5][index], [0.0, 1.0, 2.0, -1.0][index], 11100 + index)
+    return case
+
+
+def mixtures(values):
+    """Every CONFIG word whose bits each come from one of values, values excepted."""
+    words = {0}
+    for bit in range(17):
+        choices = {value >> bit & 1 for value in values}
+        words = {word | choice << bit for word in words for choice in choices}
+    return sorted(words - set(values))
+
+
+# Status crossing under core resets, then APB resets around CONFIG writes. The
+# second phase mixes code words that run to the cap with ones that stop early,
+# so that a mixture of the old, written and reset CONFIG words shows.
+def crossing():
+    old = config_word(4, 3, 0)
+    written = config_word(2, 1, 1)
+    configs = [old, written, RESET_CONFIG]
+    case = Case("crossing", configs)
+    case.phase()
+    for index in range(2 * 18 + 2):
+        case.word(5, [1.0, 0.0, 2.0][index % 3], 12000 + index)
+    case.phase()
+    first = len(case.groups)
+    seed = 12100
+    for index in range(48):
+        log2n = 5 if index % 4 else 6
+        stop = index % 2 == 1
+        snr = 3.0 if stop else -2.0
+        while any(outcome(log2n, snr, seed, config).early_stop != (stop and config >> 16 & 1)
+                  for config in configs):
+            seed += 1
+        case.word(log2n, snr, seed)
+        seed += 1
+
+    # A mixture that stays in the core must show once only one word is allowed
+    words = [entries for entries, _ in case.groups[first:]]
+    results = {}
+    for config in configs:
+        model = pm.StreamModel(pm.Config.from_register(config))
+        results[config] = [[beat for entry in entries for beat in model.push(*entry)]
+                           for entries in words]
+    for mixture in mixtures(configs):
+        model = pm.StreamModel(pm.Config.from_register(mixture))
+        apart = set()
+        for index, entries in enumerate(words):
+            beats = [beat for entry in entries for beat in model.push(*entry)]
+            apart |= {config for config in configs if beats != results[config][index]}
+            if len(apart) == len(configs):
+                break
+        assert len(apart) == len(configs), f"crossing: CONFIG mixture {mixture:08x} does not show"
     return case
 
 
@@ -305,7 +384,7 @@ def mixed():
 
 def main():
     for build in (workload, lengths, caps, backpressure, config, registers, framing,
-                  core_reset, apb_reset, mixed):
+                  core_reset, apb_reset, mixed, gating, crossing):
         build().write()
 
 
