@@ -9,7 +9,8 @@ hazards), recomputed its budgets, and kept only faults that a failing case
 shows. The plan was fixed before the specification was written. Findings R1 to
 R12 come from that review, and S1 to S3 from a second review of the same kind.
 
-A row's state becomes covered when its test or run passes. Sections named below
+A row's state became covered when its test or run passed, in the runs recorded
+under ``runs/`` and the bench of the same commit. Sections named below
 are those of "Polar decoder specification" unless the interface document,
 "Polar decoder interface", is named.
 
@@ -35,7 +36,7 @@ are those of "Polar decoder specification" unless the interface document,
        for the size nearest the estimate ("Iteration time and size").
      - first-synthesis run record in ``runs/``, ``test=workload``
        (``FIGURE iteration_cycles``)
-     - planned
+     - covered: P = 32, 269 cycles
    * - R2
      - N = 32 uses physical stages 4 to 8. Reading stage 8 as the pairing
        distance pairs a row with word w + 4, while the whole column is one word
@@ -45,7 +46,7 @@ are those of "Polar decoder specification" unless the interface document,
        follows the physical column p = c + 9 - n ("Message storage",
        "Pipeline").
      - ``test=lengths``
-     - planned
+     - covered
    * - R3
      - At P = 32, stage 6 reads w0, w0', w1 and w1' on consecutive cycles. A
        one-word delay register already holds w0' when the upper halves of w0
@@ -56,7 +57,7 @@ are those of "Polar decoder specification" unless the interface document,
        second half, and the write side assembles both result words before
        writing them, for about 1,500 flops ("Pipeline").
      - ``test=lengths``, ``test=caps``
-     - planned
+     - covered
    * - R4
      - The plan named the schedule flooding, but L(7) is computed from the L(8)
        of the same sweep. A model written as flooding disagrees with the RTL
@@ -65,7 +66,7 @@ are those of "Polar decoder specification" unless the interface document,
      - The schedule is two sweeps in which each stage uses the newest messages
        ("Decoding algorithm").
      - ``test=caps`` at caps 1 and 2
-     - planned
+     - covered
    * - R5
      - Two ``CONFIG`` writes leave a toggle request at 0. An APB reset alone
        resets it to 0 again, so the core sees no change and keeps the old cap
@@ -77,7 +78,7 @@ are those of "Polar decoder specification" unless the interface document,
        core's need level is high, and ``in_ready`` stays low until the core
        holds a configuration ("Clocks, resets and crossings").
      - ``test=core_reset``, ``test=apb_reset``
-     - planned
+     - covered
    * - R6
      - ``in_ready`` and ``in_valid`` are high in cycle k and ``core_rst_n``
        falls 300 ps after edge k. The ``in_ready`` flop resets only at edge
@@ -87,8 +88,8 @@ are those of "Polar decoder specification" unless the interface document,
      - ``in_ready``, ``out_valid`` and ``apb_pready`` are each the AND of their
        register and the domain's internal reset, timed like a port register
        (interface, "Resets").
-     - ``test=core_reset``, ``test=apb_reset``
-     - planned
+     - ``test=gating``, ``test=core_reset``, ``test=apb_reset``
+     - covered
    * - R7
      - In ``shift`` every timed port must have 0 to 4.0 ns, so ``out_data``
        with its functional 450 ps fails the SDC check, and with no delay it is
@@ -99,7 +100,7 @@ are those of "Polar decoder specification" unless the interface document,
        scan data ports get 40% of their clock's period, and case analysis
        holds ``scan_en`` and ``scan_mode`` ("Constraints").
      - ``signoff run --early`` in CI in both modes, and the full sign-off
-     - planned
+     - covered by ``--early``; full run open
    * - R8
      - The output beat counter sits behind a clock gate that a beat advance
        enables. With ``out_ready`` held low the gate stays closed, a core reset
@@ -108,7 +109,7 @@ are those of "Polar decoder specification" unless the interface document,
      - Every clock-gate enable includes its domain's reset ("Clocks, resets and
        crossings").
      - ``test=core_reset``, ``test=backpressure``
-     - planned
+     - covered
    * - R9
      - A 10 um channel serves 2 x 267 pins. M3 and M5 give 277 + 208 = 485
        tracks, 364 after the router's 0.25 adjustment, for 512 data nets, and
@@ -119,7 +120,7 @@ are those of "Polar decoder specification" unless the interface document,
        clock wire crosses the row, and M5 over the row is shared with the macro
        power straps ("Floorplan").
      - global-route congestion run record in ``runs/``, before RTL freeze
-     - planned
+     - covered: no overflow
    * - R10
      - An ideal LVT tree from the southwest pin to the far end of the band
        reaches about 337 ps at SS with the 1.092 and 1.05 derates, against the
@@ -128,7 +129,7 @@ are those of "Polar decoder specification" unless the interface document,
      - The tree's buffers and clock gates are SLVT (about 283 ps), the flops
        LVT, and the clock gates sit at the leaf level ("Clock tree").
      - clock insertion and skew script, at SS with the aging derate
-     - planned
+     - open until the clock tree
    * - R11
      - The sign-off adds the specification's 3 mW to each macro's own Liberty
        power of about 3.1 mW, so the drop check sees about 6.1 mW a macro and
@@ -137,7 +138,7 @@ are those of "Polar decoder specification" unless the interface document,
      - The grid over the row is sized for 6.1 mW a macro ("Power grid and IR
        drop").
      - sign-off ``ir`` check
-     - planned
+     - open until the full run
    * - R12
      - The size check allows 1.5 times ``cells``, so the locked 100,000 allows
        150,000 cells, not 75,000.
@@ -146,7 +147,7 @@ are those of "Polar decoder specification" unless the interface document,
        settings alone move the count by half, and the rule for P still aims at
        50,000 ("Iteration time and size").
      - first-synthesis run record in ``runs/``
-     - planned
+     - covered
    * - S1
      - After a core reset in mid code word the loader waits for a descriptor
        while the demapper goes on with the rest of that code word. Nothing on
@@ -156,7 +157,7 @@ are those of "Polar decoder specification" unless the interface document,
        ``in_first`` are discarded, and ``in_first`` in mid code word ends that
        code word (interface, "Input stream").
      - ``test=core_reset``, ``test=framing``
-     - planned
+     - covered
    * - S2
      - A reset that asserts between clock edges reaches the synchronous logic,
        the clock gates and the port gating in different cycles. An APB reset
@@ -166,8 +167,8 @@ are those of "Polar decoder specification" unless the interface document,
      - Two plain flops follow each reset synchronizer, so that all three see
        the reset on one edge, and the holding words have no reset ("Clocks,
        resets and crossings").
-     - ``test=core_reset``, ``test=apb_reset``
-     - planned
+     - ``test=gating``, ``test=crossing``
+     - covered
    * - S3
      - A core reset during a status transfer leaves a corrupt status word, so
        ``STATUS`` and ``COUNT`` can read a mixture.
@@ -175,5 +176,5 @@ are those of "Polar decoder specification" unless the interface document,
      - The status holding word has no reset, the core waits 32 cycles after its
        reset before a transfer, and it starts a transfer only with the
        acknowledge low ("Clocks, resets and crossings").
-     - ``test=core_reset``, ``test=registers``
-     - planned
+     - ``test=crossing``
+     - covered

@@ -942,6 +942,20 @@ both.
        an APB transfer in the first cycle after the reset ends
      - ``apb_pready`` low in reset, ``CONFIG`` back to its reset value,
        decoding goes on and takes the default, no mixture of old and new bits
+   * - ``test=gating``
+     - each reset pin falling at several offsets between edges, with a beat or
+       transfer offered at edges 1, 2 and 3 after it falls
+     - ``in_ready``, ``out_valid`` and ``apb_pready`` fall just after edge 2,
+       transfers on edges 1 and 2 complete normally, none on edge 3 or later
+   * - ``test=crossing``
+     - APB resets around the edge at which a ``CONFIG`` write completes, and
+       core resets 1 to 40 cycles after a code word completes, while traffic
+       runs
+     - no code word decodes with a mixture of configuration bits, ``STATUS``
+       and ``COUNT`` always read a pair that the model produced
+   * - ``test=mixed``
+     - random groups of faults, gaps, stalls and ``CONFIG`` writes
+     - every beat, as above
 
 Every run ends with ``BENCH PASS`` when it passes, has a watchdog, and all runs
 together take under 40 seconds. The workload run also gives the activity for the
@@ -956,7 +970,22 @@ unknown.
 The sign-off is ``signoff run signoff/polar_decoder.toml``, which
 ``make signoff`` runs after rebuilding the design to GDS, together with our own
 scripts. On every landing CI runs
-``signoff run signoff/polar_decoder.toml --only lock,design,bench``, with
-mutants from the first landing whose testbench passes and coverage from RTL
-freeze on. CI also runs ``signoff run signoff/polar_decoder.toml --early`` on
-the design that it placed.
+``signoff run signoff/polar_decoder.toml --only lock,design,bench,mutants``,
+which runs coverage too.
+
+Five mutants of the sign-off draw survive the bench. Each was traced by hand
+and compared port by port with the unmutated RTL over all twelve runs, and none
+changes what the interface document constrains at the ports:
+
+- a clock-gate test pin inverted on a quarter of the write-permutation register,
+  and a read-permutation gate enable stuck at 1: both registers then load in
+  extra cycles, whose contents nothing uses;
+- the APB side's pending flag stuck at 1 (two mutants): the configuration is
+  resent endlessly, which changes only when a new value arrives, within the
+  100 ns that the interface allows;
+- ``apb_paddr[3]`` stuck at 0 in the ``CONFIG`` address compare: a write to
+  0x008 then starts a configuration transfer, but ``CONFIG`` itself is
+  unchanged, so the transfer resends the same value.
+
+CI also runs ``signoff run signoff/polar_decoder.toml --early`` on the design
+that it placed.

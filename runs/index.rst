@@ -1,0 +1,38 @@
+Runs
+====
+
+Each row is one run of the flow on the committed sources named in its record.
+Slack is at the slow corner (SS, 0.63 V, 100 C) with OCV, aging and
+uncertainty, in the functional mode. Hold is at the fast corner. Area is the
+standard-cell area without the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - GR overflow
+     - DRC
+     - Cell area (um2)
+   * - :doc:`first-synthesis`
+     - a64d6c8
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6,632
+   * - :doc:`first-placement`
+     - a64d6c8
+     - global placement, one global route
+     - +42.3
+     - 0
+     - -11.5 (before the clock tree)
+     - 0
+     - not run
+     - 8,656
