@@ -25,7 +25,7 @@ bench:
 
 # Bench, coverage and mutants
 bench-mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
 
 # Flow through global placement
 place:

@@ -1,9 +1,12 @@
 First placement and global route
 ================================
 
-Run of ``make place`` and ``make -f flow/Makefile congestion`` on commit
-a64d6c8 (RTL) with the flow of the following commit, at eight threads. It is
-the first placement of the full-size design on the designed floorplan: the
+Run of ``make place`` and ``make -f flow/Makefile congestion`` at eight
+threads, on the RTL of commit b45b3d1 with the flow of commit d306456. The
+flow stage reached is global placement with scan stitching, then the stock
+repair and legalization (steps 3_4 and 3_5), because the keep-out check found
+a few unlegalized repair buffers in the macro halo after global placement
+alone. It is the first placement of the full-size design on the designed floorplan: the
 twelve macros in one row along the north core edge, pin channels of 10 um
 between facing pairs, and the array, permutation networks, loader, early stop,
 output and APB logic in the band below.
@@ -71,8 +74,29 @@ The macro row is therefore kept as planned, and the outline (core 270.9 x
 180.6 um) goes forward to RTL freeze. The mouth at 100% and the band peak are
 the places to watch once the clock tree and repair add cells.
 
-Not run
--------
+Scan and checks
+---------------
 
-No clock tree, detailed routing, DRC or sign-off timing was run here, so hold
-and the clock insertion and skew limits are still open.
+::
+
+   [INFO FLW-0903] scan swap: 10505 flops swapped, 0 sequential cells left without scan
+   [INFO FLW-0913] scan stitch: 10505 scan flops, 5 synchronizer first stages
+   check_floorplan: PASS (0 failures)
+   audit: PASS (0 problems)
+
+Chains 0 to 7 hold 1,301 or 1,302 flops each on ``core_clk``, and chain 8
+holds 90 on ``apb_pclk``. The audit failed once on a real fault ("2600 supply
+pins are unconnected") before the flow connected the supplies of the cells
+that repair adds. ``signoff run --early`` on this database passes lock,
+placement (taps), sdc, constrained and exceptions in both modes. Global
+placement took 526 s, and the whole run 24 minutes.
+
+Not run, and open
+-----------------
+
+No clock tree, detailed routing, DRC, IR or sign-off timing was run here. The
+fast-corner hold figure (-11.5 ps on ``scan_in`` to SI paths) waits for the
+clock tree, one data slew reads 90.8 ps on ``out_data[61]`` against the 90 ps
+limit, and the flow still lets clock wires use M4 and M5 until the tree step
+sets the trunk layers. The power-grid cut pitches and strap widths have not
+been through DRC.

@@ -1,7 +1,7 @@
 First synthesis and the choice of P
 ===================================
 
-The first synthesis of the full-size RTL (commit a64d6c8, P = 32, ORFS with
+The first synthesis of the full-size RTL (RTL of commit b45b3d1, P = 32, ORFS with
 Yosys at the SS corner, ``-noabc`` and an empty adder map, LVT with SLVT
 allowed) gave these counts from ``synth_stat.txt``:
 

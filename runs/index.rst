@@ -19,7 +19,7 @@ standard-cell area without the macros.
      - DRC
      - Cell area (um2)
    * - :doc:`first-synthesis`
-     - a64d6c8
+     - b45b3d1
      - synthesis
      - n/a
      - n/a
@@ -28,8 +28,8 @@ standard-cell area without the macros.
      - n/a
      - 6,632
    * - :doc:`first-placement`
-     - a64d6c8
-     - global placement, one global route
+     - b45b3d1, d306456
+     - placement and legalization, one global route
      - +42.3
      - 0
      - -11.5 (before the clock tree)

@@ -15,9 +15,9 @@ clock tree, routing and the full sign-off run are the next steps.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, with OCV, aging and uncertainty | 909 ps | setup WNS +42.3 ps, TNS 0, ideal clocks | [first placement](runs/first-placement.rst), a64d6c8 |
+| Core clock at SS, 0.63 V, 100 C, with OCV, aging and uncertainty | 909 ps | setup WNS +42.3 ps, TNS 0, ideal clocks | [first placement](runs/first-placement.rst), b45b3d1 with flow d306456 |
 | Iteration time, N = 512, P = 32 | 324 cycles | 269 cycles (`bench_iteration_cycles`) | `signoff --only bench`, b45b3d1 |
-| Size, buffers and ties aside | about 50,000 (check: 150,000) | 43,475 cells | [first synthesis](runs/first-synthesis.rst), a64d6c8 |
+| Size, buffers and ties aside | about 50,000 (check: 150,000) | 43,475 cells | [first synthesis](runs/first-synthesis.rst), b45b3d1 |
 | Starting utilization | 48% | 48.0% at floorplan, 52% after placement | first placement |
 | Outline | 3:2, long side east-west | core 270.9 x 180.6 um, die 275.2 x 185.0 um | first synthesis |
 | Global-route overflow | none | 0 | first placement |
@@ -37,7 +37,7 @@ The test command, which CI runs, is
 
 It installs what it needs, runs the reference-model tests, the four-state
 Icarus run, `signoff run signoff/polar_decoder.toml --only
-lock,design,bench,mutants` (coverage included in that group's run), the flow
+lock,design,bench,coverage,mutants`, the flow
 through global placement, the floorplan and scan check, and `signoff run
 --early` on the placed database in both modes. It takes about 30 minutes on 15
 cores.
