@@ -29,7 +29,7 @@ bench-mutants:
 
 # Flow through global placement
 place:
-	$(MAKE) -f flow/Makefile place report
+	$(MAKE) -f flow/Makefile place
 
 # Floorplan and scan targets on the placed design
 check:
@@ -45,3 +45,43 @@ cases:
 
 clean:
 	rm -rf build/flow build/signoff_*
+
+# Own checks that the sign-off command does not make (see scripts/README.rst)
+OWN_RESULTS := build/flow/results/asap7/polar_decoder/base
+SCAN_ODB ?= $(OWN_RESULTS)/3_place.odb
+CLOCK_ODB ?= $(OWN_RESULTS)/4_cts.odb
+ROUTED_ODB ?= $(OWN_RESULTS)/6_final.odb
+CHECK_ODB ?= $(OWN_RESULTS)/6_final.odb
+
+.PHONY: scan-shift clock-report clock-layers vt-share utilization own-checks
+
+# Scan shift through all nine chains of the placed netlist (Icarus)
+scan-shift:
+	python3 scripts/scan_shift/run.py --odb $(SCAN_ODB)
+
+# Clock insertion and skew at SS with the aging derate
+clock-report:
+	CLOCK_ODB=$(CLOCK_ODB) openroad -no_init -threads 4 -exit scripts/clock_report.tcl
+
+# Clock wire by layer, no trunk below M6 outside pin access
+clock-layers:
+	python3 scripts/clock_layers.py --odb $(ROUTED_ODB)
+
+# SLVT share of the standard cells
+vt-share:
+	python3 scripts/vt_share.py --odb $(CHECK_ODB)
+
+# Starting utilization of the floorplan, then the figure of the given database
+utilization:
+	status=0; \
+	python3 scripts/utilization.py --odb $(OWN_RESULTS)/2_floorplan.odb --expect 48 || status=1; \
+	python3 scripts/utilization.py --odb $(CHECK_ODB) || status=1; \
+	exit $$status
+
+# Every own check runs, and the target fails when one of them failed
+own-checks:
+	status=0; \
+	for check in scan-shift clock-report clock-layers vt-share utilization; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
