@@ -138,3 +138,52 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Back end, on flow/backend.mk: clock tree, global route, detailed route with fill cells,
+# final report and GDS. Global routing is judged before detailed routing is started.
+ORFS_BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROOT)/flow/backend.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(BUILD) \
+	FLOW_BUILD=$(BUILD) DESIGN_JSON=$(DESIGN_JSON) NUM_CORES=$(NUM_CORES) ABC_AREA=$(ABC_AREA) \
+	DONT_USE_CELLS="$$(sed -n 's/^export DONT_USE_CELLS = //p' $(SETTINGS)/grade2.mk)"
+BACKEND_CONFIG = flow/config.mk flow/backend.mk $(SETTINGS)/grade2.mk
+
+.PHONY: cts grt route final
+
+# Clock tree, then the constraints again and timing repair
+cts: $(RESULTS)/4_cts.odb
+
+$(KEYS)/cts.key: $(RESULTS)/3_place.odb FORCE
+	@cd $(ROOT) && $(KEY) $@ $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(BACKEND_CONFIG) constraints/func.sdc \
+		flow/cts_prepare.tcl flow/cts_finish.tcl flow/stage_report.tcl --
+
+$(RESULTS)/4_cts.odb: $(KEYS)/cts.key
+	$(ORFS_BACKEND) do-4_1_cts do-4_cts
+
+# Global route with repair
+grt: $(RESULTS)/5_1_grt.odb
+
+$(KEYS)/grt.key: $(RESULTS)/4_cts.odb FORCE
+	@cd $(ROOT) && $(KEY) $@ $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(BACKEND_CONFIG) \
+		flow/route_prepare.tcl flow/stage_report.tcl --
+
+$(RESULTS)/5_1_grt.odb: $(KEYS)/grt.key
+	$(ORFS_BACKEND) do-5_1_grt
+
+# Detailed route and fill cells
+route: $(RESULTS)/5_route.odb
+
+$(KEYS)/route.key: $(RESULTS)/5_1_grt.odb FORCE
+	@cd $(ROOT) && $(KEY) $@ $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(BACKEND_CONFIG) --
+
+$(RESULTS)/5_route.odb: $(KEYS)/route.key
+	$(ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, report and GDS
+final: $(RESULTS)/6_final.gds
+
+$(KEYS)/final.key: $(RESULTS)/5_route.odb FORCE
+	@cd $(ROOT) && $(KEY) $@ $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(BACKEND_CONFIG) \
+		flow/final_prepare.tcl flow/stage_report.tcl --
+
+$(RESULTS)/6_final.gds: $(KEYS)/final.key
+	$(ORFS_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

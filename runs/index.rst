@@ -18,7 +18,7 @@ standard-cell area without the macros.
      - GR overflow
      - DRC
      - Cell area (um2)
-   * - :doc:`first-synthesis`
+   * - `first-synthesis <first-synthesis.rst>`_
      - b45b3d1
      - synthesis
      - n/a
@@ -27,7 +27,7 @@ standard-cell area without the macros.
      - n/a
      - n/a
      - 6,632
-   * - :doc:`first-placement`
+   * - `first-placement <first-placement.rst>`_
      - b45b3d1, d306456
      - placement and legalization, one global route
      - +42.3
@@ -36,3 +36,12 @@ standard-cell area without the macros.
      - 0
      - not run
      - 8,656
+   * - `first-clock-tree <first-clock-tree.rst>`_
+     - the commit that adds this record
+     - clock tree, global route (repair unfinished)
+     - +2.3 (flow view)
+     - 0
+     - -33.5
+     - 0 (second run)
+     - not run
+     - 8,656 + 3.8% hold buffers

@@ -8,8 +8,10 @@ flat on ASAP7 at 1.1 GHz with OpenROAD-flow-scripts.
 
 ![Placed design, macro row in the north](runs/first-placement.png)
 
-The design is not signed off. It has been synthesized and placed, and the
-clock tree, routing and the full sign-off run are the next steps.
+The design is not signed off. It has been synthesized, placed and globally
+routed once with a first clock tree, which misses the insertion and skew
+limits. Rebuilding the tree, detailed routing, GDS and the full sign-off run
+are the next steps.
 
 ## Targets and results
 
@@ -22,7 +24,7 @@ clock tree, routing and the full sign-off run are the next steps.
 | Outline | 3:2, long side east-west | core 270.9 x 180.6 um, die 275.2 x 185.0 um | first synthesis |
 | Global-route overflow | none | 0 | first placement |
 | SLVT share | 35% of cells | 5.3% at placement | first placement |
-| Clock insertion and skew at SS with aging | 350 ps, 80 ps | not built yet | |
+| Clock insertion and skew at SS with aging | 350 ps, 80 ps | 425.9 ps, 127.2 ps (missed) | [first clock tree](runs/first-clock-tree.rst) |
 | Clock trunks on M6 and M7 only | no trunk below M6 | not built yet | |
 | Maximum transition at SS | 90 ps data, 45 ps clock | not judged yet | |
 | Static IR drop | 2% per rail | not run yet | |
@@ -75,7 +77,9 @@ is ASAP7 as installed with the flow.
 
 ## Open
 
-- Clock tree, routing, GDS and the full sign-off run in both modes.
+- Clock tree (the first one misses 350 ps and 80 ps), detailed routing, GDS
+  and the full sign-off run in both modes. The back-end targets `cts`, `grt`,
+  `route` and `final` of `flow/Makefile` have run only through global route.
 - Five mutants survive the bench. None changes what the interface constrains at
   the ports; the specification, section "Verification", gives each one.
 - The worst placed path is the read side's group select fanning out to every
