@@ -20,12 +20,12 @@ are the next steps.
 | Core clock at SS, 0.63 V, 100 C, with OCV, aging and uncertainty | 909 ps | setup WNS +42.3 ps, TNS 0, ideal clocks | [first placement](runs/first-placement.rst), b45b3d1 with flow d306456 |
 | Iteration time, N = 512, P = 32 | 324 cycles | 269 cycles (`bench_iteration_cycles`) | `signoff --only bench`, b45b3d1 |
 | Size, buffers and ties aside | about 50,000 (check: 150,000) | 43,475 cells | [first synthesis](runs/first-synthesis.rst), b45b3d1 |
-| Starting utilization | 48% | 48.0% at floorplan, 52% after placement | first placement |
+| Starting utilization, cells and macros over the core | 48% | 48.0% from the synthesized netlist, 49.7% at the floorplan with the scan flops (missed, in `signoff/pending`), 52% after placement | first placement, `make utilization` |
 | Outline | 3:2, long side east-west | core 270.9 x 180.6 um, die 275.2 x 185.0 um | first synthesis |
 | Global-route overflow | none | 0 | first placement |
-| SLVT share | 35% of cells | 5.3% at placement | first placement |
+| SLVT share | 35% of cells | 5.3% at placement | first placement, `make vt-share` |
 | Clock insertion and skew at SS with aging | 350 ps, 80 ps | 425.9 ps, 127.2 ps (missed) | [first clock tree](runs/first-clock-tree.rst) |
-| Clock trunks on M6 and M7 only | no trunk below M6 | not built yet | |
+| Clock trunks on M6 and M7 only | no trunk below M6 | not routed yet | |
 | Maximum transition at SS | 90 ps data, 45 ps clock | not judged yet | |
 | Static IR drop | 2% per rail | not run yet | |
 | Bench coverage | 90% lines and branches | 100% lines, 99.7% branches | `signoff --only coverage`, b45b3d1 |
@@ -53,6 +53,7 @@ cores.
 | `make check` | floorplan and scan targets on the placed design |
 | `make early` | `signoff run --early` on the placed design |
 | `make cases` | regenerate the bench vectors from the reference model |
+| `make own-checks` | the project's own checks: scan shift, clock report, clock layers, SLVT share, utilization (see `scripts/README.rst`) |
 
 `build/` may be a link to a cache folder. Every stage is keyed on the content
 of its inputs.
@@ -76,6 +77,8 @@ is ASAP7 as installed with the flow.
 | `runs/` | run table and run records |
 
 ## Open
+
+Misses of the project's own checks stand in `signoff/pending` with their figures.
 
 - Clock tree (the first one misses 350 ps and 80 ps), detailed routing, GDS
   and the full sign-off run in both modes. The back-end targets `cts`, `grt`,
