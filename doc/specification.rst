@@ -987,5 +987,14 @@ changes what the interface document constrains at the ports:
   0x008 then starts a configuration transfer, but ``CONFIG`` itself is
   unchanged, so the transfer resends the same value.
 
+Some behaviour is not reached by any run. The 32-cycle wait before a status
+transfer after a core reset cannot be exercised from the ports, because
+``in_ready`` opens later than 32 cycles after the reset, so no code word can
+complete inside the wait. Under output back-pressure, the bench takes the
+latest start of decoding as the time of the first output beat, so for code
+words in flight during a ``CONFIG`` write it accepts the new value a little
+later than the 100 ns rule would. Neither COUNT wrapping nor a reset pulse
+shorter than three clock edges is tested.
+
 CI also runs ``signoff run signoff/polar_decoder.toml --early`` on the design
 that it placed.
