@@ -23,6 +23,7 @@ are the next steps.
 | Starting utilization, cells and macros over the core | 48% | 48.0% from the synthesized netlist, 49.7% at the floorplan with the scan flops (missed, in `signoff/pending`), 52% after placement | first placement, `make utilization` |
 | Outline | 3:2, long side east-west | core 270.9 x 180.6 um, die 275.2 x 185.0 um | first synthesis |
 | Global-route overflow | none | 0 | first placement |
+| Scan shift through every chain | 9 chains, pattern after exactly each length | 8 x 1,301 or 1,302 flops on `core_clk` and 90 on `apb_pclk`, 0 wrong bits | `make scan-shift` on the placed database |
 | SLVT share | 35% of cells | 5.3% at placement | first placement, `make vt-share` |
 | Clock insertion and skew at SS with aging | 350 ps, 80 ps | 425.9 ps, 127.2 ps (missed) | [first clock tree](runs/first-clock-tree.rst) |
 | Clock trunks on M6 and M7 only | no trunk below M6 | not routed yet | |
