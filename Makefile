@@ -61,21 +61,21 @@ scan-shift:
 
 # Clock insertion and skew at SS with the aging derate
 clock-report:
-	CLOCK_ODB=$(CLOCK_ODB) openroad -no_init -threads 4 -exit scripts/clock_report.tcl
+	CLOCK_ODB=$(CLOCK_ODB) timeout 1800 openroad -no_init -threads 4 -exit scripts/clock_report.tcl
 
 # Clock wire by layer, no trunk below M6 outside pin access
 clock-layers:
-	python3 scripts/clock_layers.py --odb $(ROUTED_ODB)
+	timeout 1800 python3 scripts/clock_layers.py --odb $(ROUTED_ODB)
 
 # SLVT share of the standard cells
 vt-share:
-	python3 scripts/vt_share.py --odb $(CHECK_ODB)
+	timeout 1800 python3 scripts/vt_share.py --odb $(CHECK_ODB)
 
 # Starting utilization of the floorplan, then the figure of the given database
 utilization:
 	status=0; \
-	python3 scripts/utilization.py --odb $(OWN_RESULTS)/2_floorplan.odb --expect 48 || status=1; \
-	python3 scripts/utilization.py --odb $(CHECK_ODB) || status=1; \
+	timeout 1800 python3 scripts/utilization.py --odb $(OWN_RESULTS)/2_floorplan.odb --expect 48 || status=1; \
+	timeout 1800 python3 scripts/utilization.py --odb $(CHECK_ODB) || status=1; \
 	exit $$status
 
 # Every own check runs, and the target fails when one of them failed

@@ -50,17 +50,47 @@ def clock_nets(block):
     return nets
 
 
+def wire_segments(wire):
+    """Centre lines of a detailed-route wire, walked from its encoded paths."""
+    import odb
+
+    decoder = odb.dbWireDecoder
+    walk = decoder()
+    walk.begin(wire)
+    points = {}
+    found = []
+    layer = previous = None
+    while True:
+        op = walk.next()
+        if op == decoder.END_DECODE:
+            return found
+        if op in (decoder.PATH, decoder.SHORT, decoder.VWIRE):
+            layer, previous = walk.getLayer(), None
+        elif op == decoder.JUNCTION:
+            layer, previous = walk.getLayer(), points.get(walk.getJunctionValue())
+        elif op in (decoder.POINT, decoder.POINT_EXT):
+            point = tuple((walk.getPoint() if op == decoder.POINT else walk.getPoint_ext())[:2])
+            if previous is not None and point != previous and layer is not None:
+                found.append((layer.getName(), *previous, *point))
+            previous = point
+            points[walk.getJunctionId()] = point
+        elif op in (decoder.VIA, decoder.TECH_VIA):
+            via = walk.getVia() if op == decoder.VIA else walk.getTechVia()
+            bottom, top = via.getBottomLayer(), via.getTopLayer()
+            layer = top if layer is not None and layer.getName() == bottom.getName() else bottom
+            points[walk.getJunctionId()] = previous
+
+
 def segments(net, use_guides):
     """Centre lines of a net's wire on metal layers: (layer, x0, y0, x1, y1) in database units."""
+    if not use_guides:
+        return [segment for segment in wire_segments(net.getWire()) if segment[0] in LAYERS]
+
+    # A guide spans whole routing cells, so its centre line runs from the centre of its
+    # first cell to the centre of its last.
     found = []
-    if use_guides:
-        # A guide spans whole routing cells, so its centre line runs from the centre of its
-        # first cell to the centre of its last.
-        boxes = [(guide.getLayer().getName(), guide.getBox()) for guide in net.getGuides()]
-    else:
-        boxes = [(shape.getTechLayer().getName(), shape.getBox()) for shape in net.getWire().getShapes()
-                 if not shape.isVia()]
-    for layer, box in boxes:
+    for guide in net.getGuides():
+        layer, box = guide.getLayer().getName(), guide.getBox()
         if layer not in LAYERS:
             continue
         width = min(box.dx(), box.dy())
@@ -122,17 +152,18 @@ def run(args):
     units = block.getDbUnitsPerMicron()
     nets = clock_nets(block)
 
-    # Detailed wires where the net has them, else global-route guides
+    # Detailed wires where the net has them, else global-route guides. A net with a single
+    # pin needs neither.
     wired = [name for name, (net, _, _) in nets.items() if net.getWire() is not None]
     guided = [name for name, (net, _, _) in nets.items() if len(net.getGuides())]
+    connected = {name for name, (net, _, _) in nets.items() if len(net.getITerms()) + len(net.getBTerms()) > 1}
     if wired:
-        use_guides, source = False, "detailed route"
-        missing = sorted(set(nets) - set(wired))
+        use_guides, source, routed = False, "detailed route", set(wired)
     elif guided:
-        use_guides, source = True, "global-route guides"
-        missing = sorted(set(nets) - set(guided))
+        use_guides, source, routed = True, "global-route guides", set(guided)
     else:
         give_up(f"{os.path.basename(args.odb)} is not routed: its {len(nets)} clock nets have neither wires nor guides")
+    missing = sorted(connected - routed)
     if missing:
         give_up(f"{len(missing)} clock nets have no {source}, e.g. {missing[0]}")
 
@@ -143,7 +174,7 @@ def run(args):
         lengths = defaultdict(float)
         access = outside = 0.0
         boxes = None if leaf else pin_boxes(net)
-        for segment in segments(net, use_guides):
+        for segment in segments(net, use_guides) if name in routed else []:
             layer = segment[0]
             length = (abs(segment[3] - segment[1]) + abs(segment[4] - segment[2])) / units
             lengths[layer] += length
@@ -180,9 +211,9 @@ def run(args):
                     totals[layer] += length
             label = f"{clock:<10}{kind:<6}{len(group):6d}  "
             print(line(label, totals, sum(row[4] for row in group), sum(row[5] for row in group), len(label)))
-    low = [row for row in rows if row[2] == "trunk" and row[4] + row[5] > 0]
+    low = [row for row in rows if row[2] == "trunk" and row[5] > 0]
     if low:
-        print(f"\ntrunk nets with wire below {TRUNK_LAYERS[0]}\n{'net':<40}{columns}")
+        print(f"\ntrunk nets with wire below {TRUNK_LAYERS[0]} outside pin access\n{'net':<40}{columns}")
         for name, clock, kind, lengths, access, outside in low:
             print(line(name, lengths, access, outside))
     print(f"\nevery net: {args.out}")

@@ -234,7 +234,7 @@ def main():
     parser.add_argument("--netlist", help="simulate this netlist instead of writing one from the database")
     parser.add_argument("--work", default=os.path.join(ROOT, "build/scan_shift"))
     parser.add_argument("--bits", type=int, default=256, help="pattern bits that every chain must deliver")
-    parser.add_argument("--timeout", type=int, default=3600, help="seconds for each tool")
+    parser.add_argument("--timeout", type=int, default=1800, help="seconds for each tool")
     args = parser.parse_args()
 
     for tool in ("iverilog", "vvp") + (() if args.netlist else ("openroad",)):
