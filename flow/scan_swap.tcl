@@ -54,7 +54,7 @@ set leaves {}
 for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
     set index [llength $leaves]
     set buffer [odb::dbInst_create $block $leaf_master "scan_enable_leaf_$index"]
-    set net [odb::dbNet_create $block "scan_enable_leaf_$index"]
+    set net [odb::dbNet_create $block "scan_enable_leaf_net_$index"]
     [$buffer findITerm Y] connect $net
     foreach load [lrange $loads $first [expr {$first + $fanout - 1}]] {
         set iterm [lindex $load 1]
@@ -66,7 +66,7 @@ for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
 set trunks 0
 for {set first 0} {$first < [llength $leaves]} {incr first $fanout} {
     set buffer [odb::dbInst_create $block $trunk_master "scan_enable_trunk_$trunks"]
-    set net [odb::dbNet_create $block "scan_enable_trunk_$trunks"]
+    set net [odb::dbNet_create $block "scan_enable_trunk_net_$trunks"]
     [$buffer findITerm Y] connect $net
     [$buffer findITerm A] connect $scan_enable
     foreach leaf [lrange $leaves $first [expr {$first + $fanout - 1}]] {

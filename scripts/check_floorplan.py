@@ -192,9 +192,7 @@ def check_layers(block, settings, config, units):
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
             continue
-        shapes = [shape for shape in net.getWire().getShapes() if shape.getTechLayer()]
-        if any(int(shape.getTechLayer().getName()[1:]) > top for shape in shapes
-               if re.fullmatch(r"M\d+", shape.getTechLayer().getName())):
+        if any(int(name[1:]) > top for name in wire_layers(net.getWire()) if re.fullmatch(r"M\d+", name)):
             high.append(net.getName())
     check(not high, f"signals above {TARGETS['max_layer']}: {high[:3]}")
     power = {layer: 0 for layer in TARGETS["power_only_layers"].split()}
@@ -208,6 +206,32 @@ def check_layers(block, settings, config, units):
                     power[layer.getName()] += 1
     check(all(power.values()), f"power straps by layer {power}")
     print(f"layers: signals {routing['min_layer']}-{routing['max_layer']}, power straps {power}")
+
+
+def wire_layers(wire):
+    """Names of the layers that a detailed-route wire uses, walked from its encoded paths and vias."""
+    import odb
+
+    decoder = odb.dbWireDecoder
+    walk = decoder()
+    walk.begin(wire)
+    layers = set()
+    while True:
+        op = walk.next()
+        if op == decoder.END_DECODE:
+            return layers
+        if op in (decoder.PATH, decoder.JUNCTION, decoder.SHORT, decoder.VWIRE):
+            layers.add(walk.getLayer().getName())
+        elif op in (decoder.VIA, decoder.TECH_VIA):
+            via = walk.getVia() if op == decoder.VIA else walk.getTechVia()
+            layers.update((via.getBottomLayer().getName(), via.getTopLayer().getName()))
+
+
+def check_names(block):
+    """A written Verilog netlist cannot hold a cell and a net of the same name."""
+    nets = {net.getName() for net in block.getNets()}
+    both = sorted(inst.getName() for inst in block.getInsts() if inst.getName() in nets)
+    check(not both, f"{len(both)} cells share their name with a net, e.g. {both[:3]}")
 
 
 def clock_of(iterm):
@@ -337,6 +361,7 @@ def run(args):
     check_pins(block, units)
     check_layers(block, settings, config, units)
     check_chains(block, settings, odb)
+    check_names(block)
 
     for message in failures:
         print(f"FAIL: {message}")
