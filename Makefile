@@ -44,7 +44,25 @@ cases:
 	python3 tests/cases/make_cases.py
 
 clean:
-	rm -rf build/flow build/signoff_*
+	rm -rf build/flow build/signoff_* build/signoff
+
+# Full sign-off: every flow stage from synthesis to GDS (each keyed on its inputs' content, so
+# a clean checkout rebuilds them all), then the sign-off command in both modes and the own
+# checks. Eight threads throughout, so that a rebuild repeats exactly. The sign-off verdict
+# and the own checks both decide the exit status, and every one of them runs.
+# make signoff SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_CORES := 8
+SIGNOFF_FLAGS ?=
+.PHONY: layout signoff
+
+layout:
+	$(MAKE) -f flow/Makefile place check final
+
+signoff: layout
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/polar_decoder || status=1; \
+	$(MAKE) --no-print-directory own-checks SCAN_ODB=$(OWN_RESULTS)/6_final.odb CLOCK_ODB=$(OWN_RESULTS)/6_final.odb || status=1; \
+	exit $$status
 
 # Own checks that the sign-off command does not make (see scripts/README.rst)
 OWN_RESULTS := build/flow/results/asap7/polar_decoder/base
@@ -71,10 +89,12 @@ clock-layers:
 vt-share:
 	timeout 1800 python3 scripts/vt_share.py --odb $(CHECK_ODB)
 
-# Starting utilization of the floorplan, then the figure of the given database
+# Starting utilization by the architecture's definition (synthesized cells and macros over the
+# core), then the floorplan with the scan flops, then the figure of the given database
 utilization:
 	status=0; \
-	timeout 1800 python3 scripts/utilization.py --odb $(OWN_RESULTS)/2_floorplan.odb --expect 48 || status=1; \
+	timeout 1800 python3 scripts/utilization.py --odb $(OWN_RESULTS)/2_floorplan.odb --synth $(OWN_RESULTS)/1_synth.odb --expect 48 || status=1; \
+	timeout 1800 python3 scripts/utilization.py --odb $(OWN_RESULTS)/2_floorplan.odb || status=1; \
 	timeout 1800 python3 scripts/utilization.py --odb $(CHECK_ODB) || status=1; \
 	exit $$status
 

@@ -1,5 +1,11 @@
 #!/usr/bin/env python3
-"""Utilization of a polar_decoder database: standard-cell area plus macro area over the core area."""
+"""Utilization of a polar_decoder database: standard-cell area plus macro area over the core area.
+
+The architecture's "Floorplan" section sizes the core so that the synthesized standard-cell
+area plus the macro area is 48% of it: with --synth, the standard cells are counted in that
+netlist's database (1_synth.odb) and the core and macros in --odb. Without it, every cell of
+--odb counts, which gives the utilization of a later stage.
+"""
 
 import argparse
 import os
@@ -30,7 +36,20 @@ def run(args):
     # Areas from the LEF outlines, so each macro counts its full 16.72 x 84 um
     areas = {"standard cells": 0.0, "macros": 0.0, "fill and taps": 0.0}
     counts = dict.fromkeys(areas, 0)
-    for inst in block.getInsts():
+    instances = list(block.getInsts())
+    if args.synth:
+        import odb
+
+        synth_db = odb.dbDatabase.create()
+        odb.read_db(synth_db, args.synth)
+        if synth_db.getChip() is None or synth_db.getChip().getBlock() is None:
+            give_up(f"{args.synth} holds no design")
+        synth_block = synth_db.getChip().getBlock()
+        if synth_block.getDbUnitsPerMicron() != units:
+            give_up(f"{args.synth} and {args.odb} differ in database units")
+        macros = [inst for inst in instances if inst.getMaster().isBlock()]
+        instances = macros + [inst for inst in synth_block.getInsts() if not inst.getMaster().isBlock()]
+    for inst in instances:
         master = inst.getMaster()
         area = master.getWidth() * master.getHeight() / units ** 2
         if master.isBlock():
@@ -47,7 +66,8 @@ def run(args):
         give_up(f"{args.odb} has no core or no standard cells")
     utilization = 100.0 * (areas["standard cells"] + areas["macros"]) / core_area
 
-    print(f"Utilization of {os.path.basename(args.odb)}, core {core.dx() / units:.3f} x {core.dy() / units:.3f} um\n")
+    source = f"standard cells of {os.path.basename(args.synth)}, " if args.synth else ""
+    print(f"Utilization of {os.path.basename(args.odb)} ({source}core {core.dx() / units:.3f} x {core.dy() / units:.3f} um)\n")
     print(f"{'':<16} {'count':>7} {'area (um2)':>12}")
     for kind in areas:
         print(f"{kind:<16} {counts[kind]:7d} {areas[kind]:12.2f}")
@@ -65,11 +85,13 @@ def run(args):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--odb", required=True)
+    parser.add_argument("--synth", help="database whose standard cells count (the synthesized netlist)")
     parser.add_argument("--expect", type=float, help="utilization in percent that the database must have")
     parser.add_argument("--tolerance", type=float, default=0.5, help="points either side of --expect")
     args = parser.parse_args()
-    if not os.path.isfile(args.odb):
-        give_up(f"no database {args.odb}")
+    for path in (args.odb, args.synth):
+        if path is not None and not os.path.isfile(path):
+            give_up(f"no database {path}")
     try:
         import odb  # noqa: F401
     except ImportError:
