@@ -16,8 +16,12 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_WIRE_LAYER = M5
 export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_SL
+export MACRO_CLOCK_STAGE_BUFFER = BUFx4_ASAP7_75t_SL
+export MACRO_CLOCK_EARLY_PS = 10
+export MACRO_CLOCK_MAX_STAGES = 6
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
 	-sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+	-macro_clustering_size 10 -macro_clustering_max_diameter 50 \
 	-buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
 	-root_buf BUFx16f_ASAP7_75t_SL
 

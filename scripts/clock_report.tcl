@@ -1,6 +1,7 @@
 # Clock insertion and skew at SS with the aging derate, over every register and macro clock pin.
 # Run with openroad -no_init -exit. CLOCK_ODB names the database (default 4_cts.odb), and
-# CLOCK_SPEF a parasitics file to read instead of extraction or the placement estimate.
+# CLOCK_SPEF a parasitics file to read instead of extraction or the placement estimate. The
+# limits bind on the routed database; the placement estimate is a guide for the tree step.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
@@ -66,9 +67,12 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     }
     set parasitics "extracted from the routed wires"
 } else {
+    # The platform's clock wire figure (51 ohm/um) is set aside for M5's, as in the flow's
+    # tree step: the trunks route on M6 and M7 and the leaves on M2 to M5, all below it.
     source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
     estimate_parasitics -placement
-    set parasitics "estimated from placement"
+    set parasitics "estimated from placement, clock wires at M5"
 }
 
 # Clock network of each port, through buffers, inverters and clock gates to the clock pins
