@@ -173,7 +173,8 @@ $(RESULTS)/5_1_grt.odb: $(KEYS)/grt.key
 route: $(RESULTS)/5_route.odb
 
 $(KEYS)/route.key: $(RESULTS)/5_1_grt.odb FORCE
-	@cd $(ROOT) && $(KEY) $@ $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(BACKEND_CONFIG) --
+	@cd $(ROOT) && $(KEY) $@ $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(BACKEND_CONFIG) \
+		flow/route.mk flow/detail_route_prepare.tcl --
 
 $(RESULTS)/5_route.odb: $(KEYS)/route.key
 	$(ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

@@ -30,10 +30,12 @@ export MIN_CLK_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/stage_report.tcl
 export ROUTING_LAYER_ADJUSTMENT = 0.25
-export DETAILED_ROUTE_ARGS = -bottom_routing_layer $(MIN_ROUTING_LAYER) -top_routing_layer $(MAX_ROUTING_LAYER) \
-	-verbose 1 -drc_report_iter_step 5
 
 # Final
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_prepare.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/stage_report.tcl
 export SKIP_REPORT_METRICS = 1
+
+# Detailed routing: its settings are in flow/route.mk, which only the route and final stages
+# hash, so that a change there reruns no earlier stage.
+include $(FLOW_DIR)/route.mk

@@ -76,6 +76,40 @@ The tree step pads every clock gate up to the deepest gated subtrees, which are
 ps, estimated with M5 wire where the trunk will route on M6 and M7 at double
 width.
 
+Three more trials on the placed database of the second pass
+------------------------------------------------------------
+
+Each changed one thing against the trial above (which the second pass
+reproduces exactly: flops 308.6 to 375.4 ps). None is kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Flops, earliest to latest (ps)
+     - What the tool did
+   * - every clock gate of more than 64 registers copied, its registers split
+       by location (27 gates, 77 copies; a script kept out of the flow)
+     - 287.8 to 395.3
+     - every gated subtree became two levels deep, but the tree step still put
+       four delay buffers (about 110 ps) ahead of the latest gate
+       (``CTS-0036 inserted 38 delay buffers``), and the longer gate tree
+       widened the spread
+   * - ``-delay_buffer_derate 0``
+     - 308.6 to 375.4
+     - no change: the 48 delay buffers come from the latency balancing of the
+       clock gates (``CTS-0033 Balancing latency for clock core_clk``), which
+       this option does not govern
+   * - ``-no_insertion_delay``
+     - 214.1 to 432.3
+     - the gates' own subtrees are ignored when the gate tree is built, and
+       the spread doubles
+
+The padding is therefore not explained by the depth of the gated subtrees
+alone, and the tool's options do not remove it. A trunk of the project's own,
+with the gates at the leaf level and balanced by construction, is the step that
+remains.
+
 Decision
 --------
 

@@ -56,3 +56,14 @@ from = ["apb_presetn"]
 to = ["apb_reset_sync.first_stage", "apb_reset_sync.second_stage"]
 modes = ["func"]
 reason = "asynchronous assertion, release through the APB domain's reset synchronizer"
+
+# Bits that the register map leaves unused (interface, "Registers")
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[20]", "apb_prdata[21]", "apb_prdata[22]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
+reason = "no register has a field above bit 19, so these read-data bits are always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "write-data bits outside the CONFIG fields [5:0], [10:8] and [16] ignore writes, and no other register is writable"
