@@ -447,9 +447,42 @@ core by about 6 um (7,000 um2 gives 273.0 um by 182.0 um). Note that the scan
 flops alone take about 3,900 um2 (10,800 ``SDFHx1`` at 0.3645 um2), so 6,000 um2
 holds only if the other cells average about 0.05 um2.
 
-The outline is fixed at RTL freeze. Its final figures are computed by this rule
-from the cell area of the first synthesis, and will be entered here from that
-run record.
+The outline is fixed at RTL freeze. Its final figures, computed by this rule
+from the cell area of the first synthesis (``flow/floorplan.py``, which rounds
+the core to whole rows and sites and adds a 2.16 um die margin), are:
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - synthesized standard-cell area
+     - 6,632.2 um2 (46,393 cells; 43,475 without buffers and ties)
+   * - macro area
+     - 16,853.8 um2 (12 x ``fakeram_256x128``)
+   * - core
+     - 270.918 x 180.630 um, 48,935.9 um2
+   * - die
+     - 275.238 x 184.950 um, 50,905.3 um2
+   * - starting utilization
+     - 47.99%
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``a64d6c8``, with P = 32 and the outline above.
+The runs that could still call for an RTL change (first synthesis, first
+placement, the clock tree trial, and the second pass through the clock tree,
+global route and three iterations of detailed routing, recorded under
+``runs/``) found no path that repair could not meet (setup within 3.1 ps after
+global route), no congestion caused by the RTL (no global-route overflow), and
+no scan or reset structure that the sign-off rejects (crossings, structure,
+equivalence and the RTL comparison pass on the globally routed netlist). The
+worst placed path, the read side's group select fanning out to every lane, met
+timing after repair. The open misses (clock insertion, hold on scan hops,
+detailed-route violations) lie in the clock tree and the flow, not in the RTL.
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test.
 
 Macro row
 ~~~~~~~~~

@@ -109,6 +109,15 @@ $(REPORTS)/placed.png: $(KEYS)/placed.key
 		$(ROOT)/flow/image.tcl > $(REPORTS)/image.log 2>&1
 	test -s $@
 
+# Picture of the routed design
+image-final: $(REPORTS)/final.png
+
+$(REPORTS)/final.png: $(RESULTS)/6_final.gds
+	rm -f $@
+	$(FLOW_ENV) IMAGE_ODB=$(RESULTS)/6_final.odb IMAGE_OUT=$@ QT_QPA_PLATFORM=offscreen timeout 600 \
+		openroad -gui -no_init -threads $(NUM_CORES) $(ROOT)/flow/image.tcl > $(REPORTS)/image_final.log 2>&1
+	test -s $@
+
 # One global route of the placed design, for the congestion over the SRAM channels
 congestion: $(REPORTS)/congestion.txt
 
@@ -147,7 +156,7 @@ ORFS_BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$$(sed -n 's/^export DONT_USE_CELLS = //p' $(SETTINGS)/grade2.mk)"
 BACKEND_CONFIG = flow/config.mk flow/backend.mk $(SETTINGS)/grade2.mk
 
-.PHONY: cts grt route final
+.PHONY: cts grt route final image-final
 
 # Clock tree, then the constraints again and timing repair
 cts: $(RESULTS)/4_cts.odb

@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow on the committed sources named in its record.
 Slack is at the slow corner (SS, 0.63 V, 100 C) with OCV, aging and
 uncertainty, in the functional mode. Hold is at the fast corner. Area is the
-standard-cell area without the macros.
+standard-cell area without the macros. Figures marked "flow view" are the flow's own, with the scan controls free.
 
 .. list-table::
    :header-rows: 1
@@ -45,3 +45,21 @@ standard-cell area without the macros.
      - 0 (second run)
      - not run
      - 8,656 + 3.8% hold buffers
+   * - `clock-tree-trial <clock-tree-trial.rst>`_
+     - def7f66 (tree only, no repair)
+     - clock tree, four trials
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+   * - `second-pass <second-pass.rst>`_
+     - 6213d1d
+     - global route and repair; detailed route stopped after 3 iterations
+     - -3.1 (flow view)
+     - -3.1
+     - +18.9
+     - 0
+     - 3,813 (router, iteration 2)
+     - 10,323

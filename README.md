@@ -8,28 +8,34 @@ flat on ASAP7 at 1.1 GHz with OpenROAD-flow-scripts.
 
 ![Placed design, macro row in the north](runs/first-placement.png)
 
-The design is not signed off. It has been synthesized, placed and globally
-routed once with a first clock tree, which misses the insertion and skew
-limits. Rebuilding the tree, detailed routing, GDS and the full sign-off run
-are the next steps.
+The design is not signed off. The RTL is frozen (specification, "RTL
+freeze"): P = 32, core 270.918 x 180.630 um, die 275.238 x 184.950 um. The
+second pass took it from the floorplan through a rebuilt clock tree and global
+route to three iterations of detailed routing, which were stopped with 3,813
+violations; the next global route carries the fixes (see
+[the second pass](runs/second-pass.rst)). There is no routed database, GDS or
+full sign-off run yet.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, with OCV, aging and uncertainty | 909 ps | setup WNS +42.3 ps, TNS 0, ideal clocks | [first placement](runs/first-placement.rst), b45b3d1 with flow d306456 |
+| Core clock at SS, 0.63 V, 100 C, with OCV, aging and uncertainty | 909 ps | setup WNS -3.1 ps, TNS -3.1 ps after global route and repair (flow view, propagated clocks) | [second pass](runs/second-pass.rst), 6213d1d |
+| Hold at FF | 0 ps | +18.9 ps after global route and repair (flow view) | second pass |
 | Iteration time, N = 512, P = 32 | 324 cycles | 269 cycles (`bench_iteration_cycles`) | `signoff --only bench`, b45b3d1 |
 | Size, buffers and ties aside | about 50,000 (check: 150,000) | 43,475 cells | [first synthesis](runs/first-synthesis.rst), b45b3d1 |
-| Starting utilization, cells and macros over the core | 48% | 48.0% from the synthesized netlist, 49.7% at the floorplan with the scan flops (missed, in `signoff/pending`), 52% after placement | first placement, `make utilization` |
-| Outline | 3:2, long side east-west | core 270.9 x 180.6 um, die 275.2 x 185.0 um | first synthesis |
-| Global-route overflow | none | 0 | first placement |
-| Scan shift through every chain | 9 chains, pattern after exactly each length | 8 x 1,301 or 1,302 flops on `core_clk` and 90 on `apb_pclk`, 0 wrong bits | `make scan-shift` on the placed database |
+| Starting utilization, synthesized cells and macros over the core | 48% | 47.99% (`make utilization`); 49.7% at the floorplan with the scan flops, 56% after global route | second pass |
+| Outline | 3:2, long side east-west | core 270.918 x 180.630 um (48,935.9 um2), die 275.238 x 184.950 um (50,905.3 um2) | first synthesis |
+| Global-route overflow | none | 0 | second pass |
+| Detailed-route violations | none | 3,813 after three iterations, stopped (missed, in `signoff/pending`) | second pass |
+| Scan shift through every chain | 9 chains, pattern after exactly each length | 8 x 1,301 or 1,302 flops on `core_clk` and 90 on `apb_pclk`, 0 wrong bits | `make scan-shift`, second pass placement |
+| Crossings, structure, equivalence, RTL comparison, gate-level bench | sign-off checks | pass on the globally routed netlist (`--only`, not a sign-off run) | second pass |
 | SLVT share | 35% of cells | 5.3% at placement | first placement, `make vt-share` |
-| Clock insertion and skew at SS with aging | 350 ps, 80 ps | 425.9 ps, 127.2 ps (missed) | [first clock tree](runs/first-clock-tree.rst) |
+| Clock insertion and skew at SS with aging | 350 ps, 80 ps | 375.4 ps, 66.8 ps in the flow's estimate (insertion missed, in `signoff/pending`) | [clock tree trial](runs/clock-tree-trial.rst), second pass |
 | Clock trunks on M6 and M7 only | no trunk below M6 | not routed yet | |
-| Maximum transition at SS | 90 ps data, 45 ps clock | not judged yet | |
+| Maximum transition at SS | 90 ps data, 45 ps clock | 29 misses in the flow's view after global route; not judged by sign-off yet | second pass |
 | Static IR drop | 2% per rail | not run yet | |
-| Bench coverage | 90% lines and branches | 100% lines, 99.7% branches | `signoff --only coverage`, b45b3d1 |
+| Bench coverage | 90% lines and branches | 100% lines, 99.7% branches (in CI) | `signoff --only coverage`, b45b3d1 |
 | Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | `signoff --only mutants`, b45b3d1 |
 
 ## Using the repository
@@ -54,6 +60,8 @@ cores.
 | `make check` | floorplan and scan targets on the placed design |
 | `make early` | `signoff run --early` on the placed design |
 | `make cases` | regenerate the bench vectors from the reference model |
+| `make layout` | every flow stage to GDS under `build/flow` (eight threads; each stage keyed on its inputs) |
+| `make signoff` | `make layout`, then `signoff run signoff/polar_decoder.toml` in both modes and the own checks on the routed database; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make own-checks` | the project's own checks: scan shift, clock report, clock layers, SLVT share, utilization (see `scripts/README.rst`) |
 
 `build/` may be a link to a cache folder. Every stage is keyed on the content
@@ -79,11 +87,20 @@ is ASAP7 as installed with the flow.
 
 ## Open
 
-Misses of the project's own checks stand in `signoff/pending` with their figures.
+Misses stand in `signoff/pending` with their figures.
 
-- Clock tree (the first one misses 350 ps and 80 ps), detailed routing, GDS
-  and the full sign-off run in both modes. The back-end targets `cts`, `grt`,
-  `route` and `final` of `flow/Makefile` have run only through global route.
+- Detailed routing, GDS and the full sign-off run in both modes. The first
+  detailed route was stopped after three iterations (3,813 violations, most on
+  M2 and under the double-width trunk rule on M6); the global route now keeps
+  more of M2 and M3 free and the trunk rule is double spacing only. `make
+  signoff` exists but has not yet run through.
+- Clock insertion: 375.4 ps against 350 ps in the flow's estimate. The tree
+  step pads every clock gate up to the deepest gated subtree, and its options
+  do not remove that padding (clock tree trial record); a trunk of the
+  project's own is the next step.
+- Hold on scan hops between branches of the tree: 10,198 hold buffers after
+  the tree, and the flow's hold was met only after global-route repair.
+  Stitching the chains by clock branch would remove most of them.
 - Five mutants survive the bench. None changes what the interface constrains at
   the ports; the specification, section "Verification", gives each one.
 - The worst placed path is the read side's group select fanning out to every
