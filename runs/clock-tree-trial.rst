@@ -110,13 +110,56 @@ alone, and the tool's options do not remove it. A trunk of the project's own,
 with the gates at the leaf level and balanced by construction, is the step that
 remains.
 
+Scan chains re-stitched by clock leaf
+-------------------------------------
+
+The second pass's tree left 12,165 hold misses for repair (10,198 hold
+buffers), most of them scan hops: ``scan_stitch.tcl`` orders each chain by
+location before there is a tree, so a chain changes leaf net at most hops
+(7,459 changes in 10,415 core flops), between clocks up to 70 ps apart. A
+trial on the second pass's placement, with the tree of that pass, re-stitched
+the eight core chains after the tree (``flow/scan_restitch.tcl``): same flops
+per chain, same first flop and last unit, leaves taken from the latest clock
+to the earliest (within a 10 ps window, the nearest), flops by nearest
+neighbour inside a leaf. Figures at FF before any repair, flow view:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Chains as stitched at placement
+     - Re-stitched by leaf
+   * - leaf changes along the chains
+     - 7,459
+     - 1,338
+   * - scan hop length (Manhattan, um)
+     - 45,819
+     - 27,527
+   * - hold misses (endpoints)
+     - 2,735
+     - 1,072
+   * - hold TNS (ps)
+     - -28,495
+     - -14,917
+   * - of the misses left: on SI, on D, other
+     -
+     - 201 (-1,400 ps), 531 (-10,129 ps), 342
+
+The worst miss stays at -82.4 ps, on the first flop of a chain behind
+``scan_in``, which the re-stitch does not move. 281 buffers that had driven a
+scan input alone were left without a load and removed. The floorplan and scan
+check passes on the re-stitched database (nine chains, none ending on a
+synchronizer's first stage).
+
 Decision
 --------
 
-The second pass keeps both changes, and the insertion is judged on the routed
-database with extracted parasitics. If it still misses 350 ps there, the next
-step is the depth of the two deepest gated subtrees and the root path, not
-delay padding.
+The second pass keeps the first two changes (gate clustering and macro
+chains), and its insertion is to be judged on the routed database with
+extracted parasitics. Copying the gates, the delay-buffer derate and dropping
+the insertion delays did not lower the insertion, so the next step for it is a
+trunk of the project's own rather than another option of the tree step. The
+re-stitch by leaf joins the flow after the second pass.
 
 A side finding of this step: the sign-off crossings check could not read the
 placed netlist, because 464 scan-enable buffers had the names of their own
