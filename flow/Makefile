@@ -163,7 +163,8 @@ cts: $(RESULTS)/4_cts.odb
 
 $(KEYS)/cts.key: $(RESULTS)/3_place.odb FORCE
 	@cd $(ROOT) && $(KEY) $@ $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(BACKEND_CONFIG) constraints/func.sdc \
-		flow/cts_prepare.tcl flow/cts_finish.tcl flow/macro_clock.tcl flow/stage_report.tcl --
+		flow/cts_prepare.tcl flow/cts_finish.tcl flow/macro_clock.tcl flow/scan_restitch.tcl \
+		flow/stage_report.tcl --
 
 $(RESULTS)/4_cts.odb: $(KEYS)/cts.key
 	$(ORFS_BACKEND) do-4_1_cts do-4_cts

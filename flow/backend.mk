@@ -19,6 +19,7 @@ export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_SL
 export MACRO_CLOCK_STAGE_BUFFER = BUFx4_ASAP7_75t_SL
 export MACRO_CLOCK_EARLY_PS = 10
 export MACRO_CLOCK_MAX_STAGES = 6
+export SCAN_RESTITCH_WINDOW_PS = 10
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
 	-sink_clustering_size 30 -sink_clustering_max_diameter 60 \
 	-macro_clustering_size 10 -macro_clustering_max_diameter 50 \

@@ -11,6 +11,12 @@ source $::env(FLOW_SDC)
 # Macro clock chains matched to the registers' mean arrival on the built tree
 ::balance_macro_clocks
 
+# Scan chains re-stitched by clock leaf, so that each hop goes to a clock at most
+# SCAN_RESTITCH_WINDOW_PS later (flow/scan_restitch.tcl)
+source $::env(PROJECT_ROOT)/flow/scan_restitch.tcl
+::restitch_scan_chains
+estimate_parasitics -placement
+
 # With the test controls free, the crossing bound of 909 ps to the APB flops, counted from
 # the reference register's arrival, takes the place of their ten-period multicycle, and no
 # scan enable tree across the die meets it. Sign-off holds both controls constant, so the
