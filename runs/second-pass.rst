@@ -153,3 +153,54 @@ Diagnosis:
 Fixes for the next route, both in ``flow/route_prepare.tcl``, so the clock
 tree stands: global-route adjustments of 0.5 on M2 and 0.35 on M3 (0.25 above),
 and a trunk rule of double spacing at the default width.
+
+Second global route
+-------------------
+
+The same tree, global-routed again with the two fixes (commit ``5624051``):
+``5_1_grt`` took 3,140 s, of which pin access 497 s, global route 1,234 s,
+slew and capacitance repair 831 s and timing repair 413 s. The router again
+sat on one routing cell for 30 iterations, at the same spot (about x = 114.6,
+y = 68.4 to 70.7 um, beside ``core.right_side.group[4].permute_gate``), with a
+usage of 200 against a capacity of 20 on trunk nets under the rule, now double
+spacing only, and again dropped the rule on
+``core.right_side.group\[4\].permute_gate.gated_clk`` (``GRT-0273``). So the
+width of the rule was not the cause of that spot; the cause is not known yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First global route
+     - Second global route
+   * - overflow
+     - 0
+     - 0
+   * - wire (um)
+     - 889,488
+     - 926,970
+   * - M2 demand, share of capacity
+     - 283,734, 31.3%
+     - 216,878, 36.1% (capacity lowered by the adjustment)
+   * - M4, M5 demand
+     - 257,527, 225,974
+     - 301,224, 267,759
+   * - setup WNS, TNS after repair (ps)
+     - -3.1, -3.1
+     - +6.7, 0
+   * - hold WNS, TNS after repair (ps)
+     - +18.9, 0
+     - +15.3, 0
+   * - slew misses found, then left (flow view)
+     - 453, 29
+     - 753, 41
+   * - buffers inserted by repair
+     - 707 and 763 hold
+     - 1,269 and 4 hold
+   * - standard-cell area (um2)
+     - 10,323
+     - 10,384
+
+M2 carries 24% less wire, which moved up to M4 to M7. Detailed routing was
+started on this database at 20:17 and had not finished when this pass was
+landed; its first iterations are below if they ended in time.

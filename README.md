@@ -12,16 +12,18 @@ The design is not signed off. The RTL is frozen (specification, "RTL
 freeze"): P = 32, core 270.918 x 180.630 um, die 275.238 x 184.950 um. The
 second pass took it from the floorplan through a rebuilt clock tree and global
 route to three iterations of detailed routing, which were stopped with 3,813
-violations; the next global route carries the fixes (see
-[the second pass](runs/second-pass.rst)). There is no routed database, GDS or
-full sign-off run yet.
+violations. A second global route with the fixes (M2 and M3 kept freer, trunk
+rule double spacing only) met setup and hold in the flow's view with no
+overflow, and its detailed route had not finished when this state was landed
+(see [the second pass](runs/second-pass.rst)). There is no routed database, GDS
+or full sign-off run yet.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, with OCV, aging and uncertainty | 909 ps | setup WNS -3.1 ps, TNS -3.1 ps after global route and repair (flow view, propagated clocks) | [second pass](runs/second-pass.rst), 6213d1d |
-| Hold at FF | 0 ps | +18.9 ps after global route and repair (flow view) | second pass |
+| Core clock at SS, 0.63 V, 100 C, with OCV, aging and uncertainty | 909 ps | setup WNS +6.7 ps, TNS 0 after the second global route and repair (flow view, propagated clocks) | [second pass](runs/second-pass.rst), 5624051 |
+| Hold at FF | 0 ps | +15.3 ps after the second global route and repair (flow view) | second pass |
 | Iteration time, N = 512, P = 32 | 324 cycles | 269 cycles (`bench_iteration_cycles`) | `signoff --only bench`, b45b3d1 |
 | Size, buffers and ties aside | about 50,000 (check: 150,000) | 43,475 cells | [first synthesis](runs/first-synthesis.rst), b45b3d1 |
 | Starting utilization, synthesized cells and macros over the core | 48% | 47.99% (`make utilization`); 49.7% at the floorplan with the scan flops, 56% after global route | second pass |
@@ -33,7 +35,7 @@ full sign-off run yet.
 | SLVT share | 35% of cells | 5.3% at placement | first placement, `make vt-share` |
 | Clock insertion and skew at SS with aging | 350 ps, 80 ps | 375.4 ps, 66.8 ps in the flow's estimate (insertion missed, in `signoff/pending`) | [clock tree trial](runs/clock-tree-trial.rst), second pass |
 | Clock trunks on M6 and M7 only | no trunk below M6 | not routed yet | |
-| Maximum transition at SS | 90 ps data, 45 ps clock | 29 misses in the flow's view after global route; not judged by sign-off yet | second pass |
+| Maximum transition at SS | 90 ps data, 45 ps clock | 41 misses in the flow's view after the second global route; not judged by sign-off yet | second pass |
 | Static IR drop | 2% per rail | not run yet | |
 | Bench coverage | 90% lines and branches | 100% lines, 99.7% branches (in CI) | `signoff --only coverage`, b45b3d1 |
 | Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | `signoff --only mutants`, b45b3d1 |
@@ -93,14 +95,18 @@ Misses stand in `signoff/pending` with their figures.
   detailed route was stopped after three iterations (3,813 violations, most on
   M2 and under the double-width trunk rule on M6); the global route now keeps
   more of M2 and M3 free and the trunk rule is double spacing only. `make
-  signoff` exists but has not yet run through.
+  signoff` exists but has not yet run through, on a clean checkout or at all.
+- The global router sits 30 iterations on one routing cell beside
+  `core.right_side.group[4].permute_gate` (usage 200 against 20 on trunk
+  nets) before it drops the trunk rule on one net; the cause is not known.
 - Clock insertion: 375.4 ps against 350 ps in the flow's estimate. The tree
   step pads every clock gate up to the deepest gated subtree, and its options
   do not remove that padding (clock tree trial record); a trunk of the
   project's own is the next step.
 - Hold on scan hops between branches of the tree: 10,198 hold buffers after
-  the tree, and the flow's hold was met only after global-route repair.
-  Stitching the chains by clock branch would remove most of them.
+  the tree. The flow now re-stitches the scan chains by clock leaf after the
+  tree, which halved the hold misses in a trial (clock tree trial record); no
+  routed pass has used it yet.
 - Five mutants survive the bench. None changes what the interface constrains at
   the ports; the specification, section "Verification", gives each one.
 - The worst placed path is the read side's group select fanning out to every
