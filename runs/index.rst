@@ -63,3 +63,12 @@ standard-cell area without the macros. Figures marked "flow view" are the flow's
      - 0
      - 3,813 (router, iteration 2)
      - 10,323
+   * - `second-pass <second-pass.rst>`_, second global route
+     - 5624051
+     - global route and repair; detailed route started, not finished
+     - +6.7 (flow view)
+     - 0
+     - +15.3
+     - 0
+     - see the record
+     - 10,384
