@@ -201,6 +201,31 @@ width of the rule was not the cause of that spot; the cause is not known yet.
      - 10,323
      - 10,384
 
-M2 carries 24% less wire, which moved up to M4 to M7. Detailed routing was
-started on this database at 20:17 and had not finished when this pass was
-landed; its first iterations are below if they ended in time.
+M2 carries 24% less wire, which moved up to M4 to M7.
+
+Second detailed route
+---------------------
+
+Started on the second global route's database; it had not finished when this
+pass was landed, and the figures are those of the iterations that ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Time, first route
+     - Violations, first route
+     - Time, second route
+     - Violations, second route
+     - M2 and V2, first and second
+     - M6 ``Rect Only``, first and second
+   * - 0
+     - 31:15
+     - 25,226
+     - 24:00
+     - 17,945
+     - 14,886, 10,788
+     - 1,153, 0
+
+The ``Rect Only`` violations are gone with the double-width rule, and the
+first iteration is 23% faster with 29% fewer violations.
