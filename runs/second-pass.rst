@@ -226,6 +226,16 @@ pass was landed, and the figures are those of the iterations that ended:
      - 17,945
      - 14,886, 10,788
      - 1,153, 0
+   * - 1
+     - 31:27
+     - 4,885
+     - 30:54
+     - 2,641
+     - 2,264, 1,453
+     - 546, 0
 
-The ``Rect Only`` violations are gone with the double-width rule, and the
-first iteration is 23% faster with 29% fewer violations.
+The ``Rect Only`` violations are gone with the double-width rule removed, and
+after two iterations the second route has 46% fewer violations than the first.
+It was still running (iteration 2) when this pass was landed, so it gives no
+routed database; the next ``make`` redoes the tree (re-stitched scan chains),
+the global route and the route.
