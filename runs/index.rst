@@ -72,3 +72,12 @@ standard-cell area without the macros. Figures marked "flow view" are the flow's
      - 0
      - see the record
      - 10,384
+   * - `clock-trunk-trial <clock-trunk-trial.rst>`_
+     - 424b365 (tree only, no repair)
+     - clock tree, nine trials
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
