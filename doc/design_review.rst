@@ -100,7 +100,8 @@ are those of "Polar decoder specification" unless the interface document,
        scan data ports get 40% of their clock's period, and case analysis
        holds ``scan_en`` and ``scan_mode`` ("Constraints").
      - ``signoff run --early`` in CI in both modes, and the full sign-off
-     - covered by ``--early``; full run open (no routed database yet)
+     - covered: ``--early`` in CI, and the full sign-off of the routed pass
+       passes sdc (23 items) and constrained (19) in both modes
    * - R8
      - The output beat counter sits behind a clock gate that a beat advance
        enables. With ``out_ready`` held low the gate stays closed, a core reset
@@ -121,7 +122,8 @@ are those of "Polar decoder specification" unless the interface document,
        power straps ("Floorplan").
      - global-route congestion run record in ``runs/``, before RTL freeze
      - covered: no overflow at the first placement and after the second
-       pass's tree and repair; detailed routing not finished
+       pass's tree and repair; the routed pass's detailed route ends with 0
+       violations
    * - R10
      - An ideal LVT tree from the southwest pin to the far end of the band
        reaches about 337 ps at SS with the 1.092 and 1.05 derates, against the
@@ -130,9 +132,9 @@ are those of "Polar decoder specification" unless the interface document,
      - The tree's buffers and clock gates are SLVT (about 283 ps), the flops
        LVT, and the clock gates sit at the leaf level ("Clock tree").
      - clock insertion and skew script, at SS with the aging derate
-     - open: the second tree reads 375.4 ps and 66.8 ps skew in the flow's
-       estimate (second-pass record); insertion missed, routed figure not
-       yet measured
+     - covered: on the routed pass's database, with extracted wires, the
+       script reads 338.9 ps and 66.6 ps skew (routed-pass record); the
+       placement estimate of 375.4 ps had missed
    * - R11
      - The sign-off adds the specification's 3 mW to each macro's own Liberty
        power of about 3.1 mW, so the drop check sees about 6.1 mW a macro and
@@ -141,7 +143,9 @@ are those of "Polar decoder specification" unless the interface document,
      - The grid over the row is sized for 6.1 mW a macro ("Power grid and IR
        drop").
      - sign-off ``ir`` check
-     - open until the full run (no routed database yet)
+     - run, and the finding holds: with 74.2 mW in the macros the drop is
+       2.47% on VDD and 2.50% on VSS against 2% (routed-pass record, in
+       ``signoff/pending``)
    * - R12
      - The size check allows 1.5 times ``cells``, so the locked 100,000 allows
        150,000 cells, not 75,000.

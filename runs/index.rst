@@ -81,3 +81,13 @@ standard-cell area without the macros. Figures marked "flow view" are the flow's
      - n/a
      - not run
      - n/a
+   * - `routed-pass <routed-pass.rst>`_
+     - dda8eb5
+     - detailed route, GDS, full sign-off (``SIGNOFF FAIL``: ir, slack,
+       clocks, electrical)
+     - +9.4
+     - 0
+     - -25.2 (removal in shift; func +7.5)
+     - 0
+     - 0 (router), drc pass
+     - 10,092

@@ -65,6 +65,12 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
         give_up "extraction failed: $message"
     }
+    # The extraction annotates no timing by itself, so its SPEF is written and read back.
+    set spef [file join $root build clock_report.spef]
+    file mkdir [file dirname $spef]
+    if {[catch {write_spef $spef; read_spef $spef} message]} {
+        give_up "extracted parasitics not annotated: $message"
+    }
     set parasitics "extracted from the routed wires"
 } else {
     # The platform's clock wire figure (51 ohm/um) is set aside for M5's, as in the flow's

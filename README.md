@@ -6,37 +6,37 @@
 32 butterfly units and twelve `fakeram_256x128` message banks, and is built
 flat on ASAP7 at 1.1 GHz with OpenROAD-flow-scripts.
 
-![Placed design, macro row in the north](runs/first-placement.png)
+![Routed design, macro row in the north](runs/routed-pass.png)
 
 The design is not signed off. The RTL is frozen (specification, "RTL
 freeze"): P = 32, core 270.918 x 180.630 um, die 275.238 x 184.950 um. The
-second pass took it from the floorplan through a rebuilt clock tree and global
-route to three iterations of detailed routing, which were stopped with 3,813
-violations. A second global route with the fixes (M2 and M3 kept freer, trunk
-rule double spacing only) met setup and hold in the flow's view with no
-overflow, and its detailed route had not finished when this state was landed
-(see [the second pass](runs/second-pass.rst)). There is no routed database, GDS
-or full sign-off run yet.
+routed pass took it from the floorplan through the clock tree, global and
+detailed route (0 violations) to GDS, and the full sign-off in both modes at
+SS, TT and FF ended `SIGNOFF FAIL` on four checks: removal and hold of the
+APB reset input in scan shift, clock pin slew on 11 registers, data slew on 41
+pins at SS, and static IR drop of 2.5% against 2% (see [the routed
+pass](runs/routed-pass.rst)). Setup and hold in the functional mode pass at
+every corner. Each miss stands in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, with OCV, aging and uncertainty | 909 ps | setup WNS +6.7 ps, TNS 0 after the second global route and repair (flow view, propagated clocks) | [second pass](runs/second-pass.rst), 5624051 |
-| Hold at FF | 0 ps | +15.3 ps after the second global route and repair (flow view) | second pass |
+| Core clock at SS, 0.63 V, 100 C, with OCV, aging and uncertainty | 909 ps | setup +9.4 ps (sign-off, func, SS); +143.1 at TT, +195.2 at FF | [routed pass](runs/routed-pass.rst), dda8eb5 |
+| Hold at FF | 0 ps | +7.5 ps in func; in shift, removal -20.1 ps and hold -1.0 ps on the APB reset input (missed, in `signoff/pending`) | routed pass |
 | Iteration time, N = 512, P = 32 | 324 cycles | 269 cycles (`bench_iteration_cycles`) | `signoff --only bench`, b45b3d1 |
 | Size, buffers and ties aside | about 50,000 (check: 150,000) | 43,475 cells | [first synthesis](runs/first-synthesis.rst), b45b3d1 |
 | Starting utilization, synthesized cells and macros over the core | 48% | 47.99% (`make utilization`); 49.7% at the floorplan with the scan flops, 56% after global route | second pass |
 | Outline | 3:2, long side east-west | core 270.918 x 180.630 um (48,935.9 um2), die 275.238 x 184.950 um (50,905.3 um2) | first synthesis |
-| Global-route overflow | none | 0 | second pass |
-| Detailed-route violations | none | 3,813 after three iterations, stopped (missed, in `signoff/pending`) | second pass |
-| Scan shift through every chain | 9 chains, pattern after exactly each length | 8 x 1,301 or 1,302 flops on `core_clk` and 90 on `apb_pclk`, 0 wrong bits | `make scan-shift`, second pass placement |
-| Crossings, structure, equivalence, RTL comparison, gate-level bench | sign-off checks | pass on the globally routed netlist (`--only`, not a sign-off run) | second pass |
-| SLVT share | 35% of cells | 5.3% at placement | first placement, `make vt-share` |
-| Clock insertion and skew at SS with aging | 350 ps, 80 ps | 375.4 ps, 66.8 ps in the flow's estimate (insertion missed, in `signoff/pending`) | [clock tree trial](runs/clock-tree-trial.rst), second pass |
-| Clock trunks on M6 and M7 only | no trunk below M6 | not routed yet | |
-| Maximum transition at SS | 90 ps data, 45 ps clock | 41 misses in the flow's view after the second global route; not judged by sign-off yet | second pass |
-| Static IR drop | 2% per rail | not run yet | |
+| Global-route overflow | none | 0 | routed pass |
+| Detailed-route violations | none | 0 (router and sign-off routing check) | routed pass |
+| Scan shift through every chain | 9 chains, pattern after exactly each length | 8 x 1,301 or 1,302 flops on `core_clk` and 90 on `apb_pclk`, 0 wrong bits | `make scan-shift` on the routed database, routed pass |
+| Crossings, structure, equivalence, RTL comparison, gate-level bench | sign-off checks | pass | routed pass |
+| SLVT share | 35% of cells | 6.7% | `make vt-share`, routed pass |
+| Clock insertion and skew at SS with aging | 350 ps, 80 ps | 338.9 ps, 66.6 ps (extracted) | `make clock-report`, routed pass |
+| Clock trunks on M6 and M7 only | no trunk below M6 | 46.8 um below M6 outside pin access on 43 trunk nets, against 8,737 um on M6 and M7 (missed, in `signoff/pending`) | `make clock-layers`, routed pass |
+| Maximum transition at SS | 90 ps data, 60 ps clock pins at TT | 41 data pins over at SS (136.7 ps worst), 11 clock pins over at TT (81.1 ps) (missed, in `signoff/pending`) | routed pass |
+| Static IR drop | 2% per rail | 2.47% VDD, 2.50% VSS (missed, in `signoff/pending`) | routed pass |
 | Bench coverage | 90% lines and branches | 100% lines, 99.7% branches (in CI) | `signoff --only coverage`, b45b3d1 |
 | Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | `signoff --only mutants`, b45b3d1 |
 
@@ -91,23 +91,24 @@ is ASAP7 as installed with the flow.
 
 Misses stand in `signoff/pending` with their figures.
 
-- Detailed routing, GDS and the full sign-off run in both modes. The first
-  detailed route was stopped after three iterations (3,813 violations, most on
-  M2 and under the double-width trunk rule on M6); the global route now keeps
-  more of M2 and M3 free and the trunk rule is double spacing only. `make
-  signoff` exists but has not yet run through, on a clean checkout or at all.
-- The global router sits 30 iterations on one routing cell beside
-  `core.right_side.group[4].permute_gate` (usage 200 against 20 on trunk
-  nets) before it drops the trunk rule on one net; the cause is not known.
-- Clock insertion: 375.4 ps against 350 ps in the flow's estimate. The tree
-  step pads every clock gate up to the deepest gated subtree, and its options
-  do not remove that padding (clock tree trial record); a trunk of the
-  project's own is the next step.
-- Hold on scan hops between branches of the tree: 10,198 hold buffers after
-  the tree. The flow now re-stitches the scan chains by clock leaf after the
-  tree, which halved the hold misses in a trial (clock tree trial record); no
-  routed pass has used it yet.
+- Scan shift: removal at the APB reset synchronizer (-25.2 ps at SS) and hold
+  into `apb_reset_sync.delayed` (-1.0 ps at FF). The functional constraints
+  drop the resets' hold, so the flow never repaired these paths.
+- Slew: 41 data pins over 90 ps at SS and 11 register clock pins over 60 ps at
+  TT, on nets that the routed wire made longer than the global route's.
+- Static IR drop of 2.5% against 2%. The straps below M8 are too narrow and
+  far apart, and the grid is redone at the floorplan in the next pass.
+- Clock trunks: 46.8 um of trunk wire below M6 outside the 2 um pin-access
+  window, on 43 nets.
+- `make signoff` has run through on cached stages to placement, not yet from a
+  clean checkout. Sign-off's drc ran on its default sample of 107 of the
+  die's 532 windows.
+- The global router sits 29 iterations on one routing cell beside
+  `core.right_side.group[4].permute_gate` (usage 200 against 20 on one trunk
+  net) before it drops the trunk rule on that net; the cause is not known.
+- Clock insertion is 338.9 ps against 350 ps on the routed database. A trial
+  with copied clock gates and our own branch balancing reached 339.8 ps in the
+  tree step's estimate, against 375.4 ps (clock trunk trial record); no routed
+  pass has used it.
 - Five mutants survive the bench. None changes what the interface constrains at
   the ports; the specification, section "Verification", gives each one.
-- The worst placed path is the read side's group select fanning out to every
-  lane (see the first placement record).
