@@ -115,7 +115,12 @@ for the next pass.
 Own checks
 ----------
 
-On ``6_final.odb``: scan shift passes through all nine chains; the clock
+``make own-checks`` with ``SCAN_ODB`` and ``CLOCK_ODB`` set to
+``6_final.odb``, run beside the sign-off, and then the own checks of ``make
+signoff``. In the latter, scan shift and the clock script ran on
+``6_final.odb``, while the clock-layer, SLVT and utilization targets had
+already been pointed at the ECO's database, which did not exist yet, and
+failed as missing. On ``6_final.odb``: scan shift passes through all nine chains; the clock
 script reads core_clk insertion 338.9 ps and skew 66.6 ps at SS with the aging
 derate (limits 350 ps and 80 ps); the SLVT share is 6.7%; utilization is
 55.06% of the core. The clock-layer script fails: 43 trunk nets have 46.8 um
