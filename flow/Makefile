@@ -109,7 +109,7 @@ $(REPORTS)/placed.png: $(KEYS)/placed.key
 		$(ROOT)/flow/image.tcl > $(REPORTS)/image.log 2>&1
 	test -s $@
 
-# Picture of the routed design
+# Picture of the routed design, and a small copy for the run records (ImageMagick)
 image-final: $(REPORTS)/final.png
 
 $(REPORTS)/final.png: $(RESULTS)/6_final.gds
@@ -117,6 +117,7 @@ $(REPORTS)/final.png: $(RESULTS)/6_final.gds
 	$(FLOW_ENV) IMAGE_ODB=$(RESULTS)/6_final.odb IMAGE_OUT=$@ QT_QPA_PLATFORM=offscreen timeout 600 \
 		openroad -gui -no_init -threads $(NUM_CORES) $(ROOT)/flow/image.tcl > $(REPORTS)/image_final.log 2>&1
 	test -s $@
+	convert $@ -resize 900x -colors 64 $(REPORTS)/final_small.png
 
 # One global route of the placed design, for the congestion over the SRAM channels
 congestion: $(REPORTS)/congestion.txt
@@ -156,7 +157,7 @@ ORFS_BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$$(sed -n 's/^export DONT_USE_CELLS = //p' $(SETTINGS)/grade2.mk)"
 BACKEND_CONFIG = flow/config.mk flow/backend.mk $(SETTINGS)/grade2.mk
 
-.PHONY: cts grt route final image-final
+.PHONY: cts grt route final eco image-final
 
 # Clock tree, then the constraints again and timing repair
 cts: $(RESULTS)/4_cts.odb
@@ -198,3 +199,23 @@ $(KEYS)/final.key: $(RESULTS)/5_route.odb FORCE
 
 $(RESULTS)/6_final.gds: $(KEYS)/final.key
 	$(ORFS_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# ECO on the routed database: slew, clock pin slew, and the reset inputs' removal and hold in
+# scan shift. flow/eco.tcl writes the eco variant's 6_1_fill.odb, and the variant's final
+# report and GDS follow from it as in the base variant. Its detailed route still stops on a pin
+# without an access point (DRT-1231), so make layout does not run it yet.
+ECO_RESULTS := $(BUILD)/results/asap7/polar_decoder/eco
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(KEYS)/eco.key: $(RESULTS)/6_final.gds FORCE
+	@cd $(ROOT) && $(KEY) $@ $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/6_1_fill.sdc \
+		$(BACKEND_CONFIG) \
+		constraints/shift.sdc flow/eco.tcl flow/detail_route_prepare.tcl flow/final_prepare.tcl \
+		flow/stage_report.tcl --
+
+$(ECO_RESULTS)/6_final.gds: $(KEYS)/eco.key
+	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
+	$(ORFS_BACKEND) FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco run
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS_BACKEND) FLOW_VARIANT=eco do-6_report do-gds

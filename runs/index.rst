@@ -91,3 +91,13 @@ standard-cell area without the macros. Figures marked "flow view" are the flow's
      - 0
      - 0 (router), drc pass
      - 10,092
+   * - `eco <eco.rst>`_
+     - the commit that adds this record
+     - ECO on the routed database, five tries, detailed route stopped
+       (``DRT-1231``)
+     - +4.2 before routing (front-end test)
+     - 0
+     - +5.4 before routing
+     - n/a
+     - not finished
+     - n/a

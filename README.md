@@ -94,6 +94,10 @@ Misses stand in `signoff/pending` with their figures.
 - Scan shift: removal at the APB reset synchronizer (-25.2 ps at SS) and hold
   into `apb_reset_sync.delayed` (-1.0 ps at FF). The functional constraints
   drop the resets' hold, so the flow never repaired these paths.
+- The routed-database ECO (`make -f flow/Makefile eco`, see [its
+  record](runs/eco.rst)) mends the reset paths and both slew misses before
+  routing, but its detailed route stops on a flop pin without an access point
+  (`DRT-1231`) in every try, so it is not yet part of `make layout`.
 - Slew: 41 data pins over 90 ps at SS and 11 register clock pins over 60 ps at
   TT, on nets that the routed wire made longer than the global route's.
 - Static IR drop of 2.5% against 2%. The straps below M8 are too narrow and
