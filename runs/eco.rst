@@ -92,7 +92,10 @@ Next
 ----
 
 The pin stops the router in every try, with 7 or 481 changed cells and
-whether or not the wires near it are rerouted. A reload test (the base
-database read back, fill cells removed, no guides, one router iteration) shows
-whether the reload alone causes it; the tool notes advise destroying the wires
-of the nets around such a pin and routing again.
+whether or not the wires near it are rerouted, each time at the start of the
+first iteration. A reload test (the base database read back, fill cells
+removed, every guide cleared, one router iteration) passed pin access without
+``DRT-1231`` and then stopped with ``DRT-0626 Guide loading failed``, since it
+had nothing to route, so it settles nothing. The next try keeps the guides of
+the nets around that flop and destroys their wires, as the tool notes advise
+for this message.
