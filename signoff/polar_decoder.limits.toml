@@ -72,6 +72,8 @@ top_supply_layer = "M9"
 
 [limits]
 ir_drop_pct = 2
+# 45 ps on clock nets at SS holds at TT too, where this bar is judged
+clock_slew_ps = 45
 
 [power]
 macro_mw.fakeram_256x128 = 3.0
@@ -80,3 +82,9 @@ macro_mw.fakeram_256x128 = 3.0
 [[goal]]
 figure = "bench_iteration_cycles"
 max = 324
+
+# outline fixed at RTL freeze: core 270.918 x 180.630 um at 48% starting utilization, die 275.238 x 184.950 um
+[[goal]]
+figure = "die_area_um2"
+min = 50905
+max = 50906
