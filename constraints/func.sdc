@@ -86,7 +86,10 @@ set_input_delay {*}$core_side -max 363.6 $test_controls
 set_input_delay {*}$core_side -min 0 $test_controls
 
 # In the flow only, the free test controls change at the shift rate, not the core rate,
-# so their setup gets ten core periods and their hold stays at the launch edge.
+# so their setup gets ten core periods and their hold stays at the launch edge. Neither
+# sign-off mode uses this: both hold scan_en and scan_mode constant. The specification's
+# "Design for test" section gives the test protocol that makes it true (the controls
+# settle ten core periods before the next clock edge), and the scan shift check asserts it.
 if {[info exists ::env(FLOW_SCAN_FREE)]} {
     set_multicycle_path -setup 10 -from $test_controls
     set_multicycle_path -hold 9 -from $test_controls
@@ -97,7 +100,15 @@ if {[info exists ::env(FLOW_SCAN_FREE)]} {
 # so they are bounded to one core period and have no hold requirement.
 set_max_delay 909 -ignore_clock_latency -from [get_ports {core_rst_n apb_presetn}]
 # Release is resynchronized, so hold at the first synchronizer stage does not apply.
-set_false_path -hold -from [get_ports {core_rst_n apb_presetn}]
+# In the flow only, the resets keep their hold and removal, timed as scan shift times them
+# (the tester drives them like any input, from the clock's mean arrival), so that the flow's
+# hold repair covers both modes.
+if {[info exists ::env(FLOW_SCAN_FREE)]} {
+    set_input_delay {*}$core_side -min 0 [get_ports core_rst_n]
+    set_input_delay {*}$apb_side -min 0 [get_ports apb_presetn]
+} else {
+    set_false_path -hold -from [get_ports {core_rst_n apb_presetn}]
+}
 
 # Clock-domain crossings
 # Configuration and status cross by a four-phase handshake through two-flop

@@ -48,7 +48,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
-export SLEW_MARGIN = 10
+export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
 
 # Routing: the signal layers come from the grade-2 settings

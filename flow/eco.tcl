@@ -62,34 +62,9 @@ source $::env(PROJECT_ROOT)/flow/detail_route_prepare.tcl
 remove_fillers
 global_route -start_incremental
 
-# Clock pin slew. A few leaf nets reach registers far from their buffer, so those registers
-# move to a buffer of their own at their centre; hold repair below absorbs the later clock.
-# Sign-off holds clock pins to 60 ps at TT; 55 ps at SS leaves a little room.
-set limit 55
-set groups [dict create]
-foreach pin [get_pins -hierarchical */CLK] {
-    if {[get_property $pin slew_max] > $limit} {
-        set net [get_nets -of_objects $pin]
-        dict lappend groups [get_full_name $net] $pin
-    }
-}
-set index 0
-dict for {name pins} $groups {
-    set sum_x 0
-    set sum_y 0
-    foreach pin $pins {
-        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    set units [$block getDbUnitsPerMicron]
-    set x [expr {double($sum_x) / [llength $pins] / $units}]
-    set y [expr {double($sum_y) / [llength $pins] / $units}]
-    insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -net [get_nets $name] -load_pins $pins \
-        -location [list $x $y] -buffer_name eco_clock_split_$index -net_name eco_clock_split_net_$index
-    utl::info FLW 963 "eco: $name, [llength $pins] clock pins over $limit ps onto eco_clock_split_$index"
-    incr index
-}
+# Clock pin slew: 45 ps at TT by the limits; 40 ps at SS leaves room for the route.
+source $::env(PROJECT_ROOT)/flow/clock_split.tcl
+::split_slow_clock_pins 40 BUFx8_ASAP7_75t_SL eco_clock_split
 
 # Slew, then setup and hold at both corners
 repair_design -slew_margin 15 -cap_margin 10 -verbose

@@ -1,6 +1,9 @@
-# Power grid of polar_decoder: M1/M2 rails, sparse M5 to M7 straps, wide M8/M9 straps.
-# M2 to M5 are left to the bank buses and M6/M7 mostly to the clock trunks, so the
-# straps below M8 are narrow and far apart, and M8/M9 carry the current.
+# Power grid of polar_decoder: M1/M2 rails, M5 to M7 straps, wide M8/M9 straps.
+# The specification's "Power grid" section derives the widths and pitches from the current
+# that each region carries. In the logic, the drop is set by the M5 strap between two M6
+# crossings: it gathers the current of a 10.8 um wide band of rows. With M6 every 10.8 um
+# and M5 at 0.216 um that span and its resistance are half and about half of the first
+# pass's (M5 0.12 um, M6 every 21.6 um), where the drop reached 2.5%.
 
 # Supply nets
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
@@ -12,8 +15,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.2
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 2.4
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.096 -pitch 10.8 -offset 1.2
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.4
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 21.6 -offset 4.8
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 16.0 -offset 3.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 16.0 -offset 3.0
