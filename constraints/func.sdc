@@ -87,9 +87,8 @@ set_input_delay {*}$core_side -min 0 $test_controls
 
 # In the flow only, the free test controls change at the shift rate, not the core rate,
 # so their setup gets ten core periods and their hold stays at the launch edge. Neither
-# sign-off mode uses this: both hold scan_en and scan_mode constant. The specification's
-# "Design for test" section gives the test protocol that makes it true (the controls
-# settle ten core periods before the next clock edge), and the scan shift check asserts it.
+# sign-off mode uses this, since both hold scan_en and scan_mode constant. The proof and
+# the test protocol that it rests on are in the specification, "Constraints", "Ports".
 if {[info exists ::env(FLOW_SCAN_FREE)]} {
     set_multicycle_path -setup 10 -from $test_controls
     set_multicycle_path -hold 9 -from $test_controls

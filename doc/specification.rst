@@ -729,16 +729,18 @@ Power grid and IR drop
 The grid has these layers:
 
 - M1 and M2 rails along the cell rows
-- sparse straps on M5, M6 and M7, so that the buses keep M2 to M5 and the clock
-  trunks keep M6 and M7
-- wide straps on M8 and M9 that carry the current, with the M9 straps as the
-  block's supply pins (M8 and M9 carry no signal)
-- over the macro row, M5 straps that join each macro's M4 power pins, shared
-  with the buses that leave over the row
+- straps on M5 (0.216 um every 10.8 um), M6 (0.288 um every 10.8 um) and M7
+  (0.544 um every 21.6 um), each pitch holding one ``VDD`` and one ``VSS``
+  strap
+- wide straps on M8 and M9 (1.6 um every 16 um) that carry the current, with
+  the M9 straps as the block's supply pins (M8 and M9 carry no signal)
+- over the macro row, M5 straps (0.12 um every 4.32 um) that join each
+  macro's M4 power pins, placed where they leave its bus tracks free
 
-The static drop budget is 2% of the supply on each rail, so 12.6 mV on ``VDD``
-and 12.6 mV on ``VSS`` at 0.63 V. The block is flat and owns its whole budget.
-The modem top keeps its own share above the M9 pins.
+The static drop budget is 2% of the supply on each rail, which is 14 mV at the
+0.7 V of the sign-off power run. The block is flat and owns its whole budget,
+and the modem top keeps its own share above the M9 pins. We aim at about 1.8%
+so that later repair does not use up the margin.
 
 The macro Liberty gives each clock edge 1.345 pJ of internal energy and
 128.9 uW of leakage.
@@ -757,20 +759,113 @@ The macro Liberty gives each clock edge 1.345 pJ of internal energy and
    * - the specification's figure for an active macro
      - 3.0 mW
    * - one macro
-     - 6.1 mW (9.7 mA at 0.63 V)
+     - 6.1 mW (8.8 mA at 0.7 V)
    * - the row of twelve
-     - 73 mW (116 mA at 0.63 V)
+     - 73 mW (105 mA at 0.7 V)
 
 The data and address pins add 0.013 pJ a transition, a few tenths of a
 milliwatt at the workload's activity, which the sign-off power run takes from
 the workload. The macro Liberty is a typical-only view (0.7 V, 25 C), so these
 figures are estimates.
 
-The row alone therefore needs an effective resistance below
-12.6 mV / 116 mA = 0.11 ohm from the M9 pins to the macro pins, and the current
-of the cells, which the first workload power run gives, comes on top. The M5
-straps over each macro are placed where they leave its bus tracks free. The
-sign-off ``ir`` check judges the grid at the workload's power.
+Current by region
+~~~~~~~~~~~~~~~~~
+
+The workload power of the routed pass was 98.2 mW, and it sets the current
+that each region carries.
+
+.. list-table:: Current density by region (routed pass, 0.7 V)
+   :header-rows: 1
+
+   * - Region
+     - Power
+     - Area
+     - Current density
+   * - macro row, one macro
+     - 6.2 mW
+     - 16.72 x 84 um
+     - 6.3 uA/um2
+   * - logic south of the row, average
+     - 24 mW, of which 7.1 mW in clock buffers
+     - about 270 x 96 um
+     - 1.3 uA/um2
+   * - densest window of the logic (x 119 um, y 43 um)
+     - 0.42 mW
+     - 10.8 x 21.6 um
+     - 2.6 uA/um2
+
+A macro's current enters through 55 M4 pins for each rail across its whole
+width, so its straps share it evenly, and the row dropped no more than the
+logic in the first routed pass. The logic is different. A cell's current runs
+along its M1/M2 rail to the nearest M5 strap, then along that strap to the
+nearest M6 crossing. The M5 strap gathers a band as wide as its pitch
+(p5), and the drop at the middle of a span between M6 crossings (p6) is
+
+   V = J x p5 x (Rs / w) x p6^2 / 8
+
+for a current density J and an M5 sheet resistance Rs = 0.463 ohm a square.
+The rails themselves add less than 0.5 mV, and M6 to M9 together about the
+same again as M5.
+
+.. list-table:: Drop along an M5 strap
+   :header-rows: 1
+
+   * - Grid
+     - w
+     - p6
+     - at 1.3 uA/um2
+     - at 2.6 uA/um2
+   * - first routed pass
+     - 0.12 um
+     - 21.6 um
+     - 3.2 mV
+     - 6.3 mV
+   * - now
+     - 0.216 um
+     - 10.8 um
+     - 0.4 mV
+     - 0.9 mV
+
+Halving p6 takes a quarter of the drop and the wider strap a little under a
+half more. The extra M6 straps take 7% of the M6 tracks (3.5% before), and
+the M5 straps 5% of the M5 tracks (3% before), outside the pin channels,
+where the M5 bus tracks stay free.
+
+Before the change, each candidate grid was drawn on the routed pass's
+database and solved with its workload power and the sign-off's sheet
+resistances, fed from the M9 pins.
+
+.. list-table:: Static drop of candidate grids on the routed pass
+   :header-rows: 1
+
+   * - Grid change
+     - ``VDD``
+     - ``VSS``
+   * - none (first routed pass)
+     - 2.47%
+     - 2.50%
+   * - macro M5 straps 0.216 um every 2.16 um
+     - 2.44%
+     - 2.50%
+   * - M7 every 10.8 um
+     - 1.97%
+     - 2.08%
+   * - M6 every 10.8 um
+     - 1.57%
+     - 1.55%
+   * - M6 and M7 every 10.8 um
+     - 1.25%
+     - 1.24%
+   * - M6 every 10.8 um, M5 0.312 um
+     - 1.23%
+     - 1.19%
+   * - M6 every 10.8 um, M5 0.216 um (chosen)
+     - 1.27%
+     - 1.28%
+
+The worst point of the chosen grid lies at the clock root buffer in the
+middle of the logic (105.3 um, 53.2 um), midway between two M5 straps and
+two M7 straps. The sign-off ``ir`` check judges the grid that the flow draws.
 
 Constraints
 -----------
@@ -860,6 +955,17 @@ read again after the clock tree is built. Every minimum delay is 0.
 Every input is driven by a ``BUFx2_ASAP7_75t_L``, the clocks included, and every
 output drives 5 fF.
 
+The test controls ``scan_en`` and ``scan_mode`` are constants in both sign-off
+modes, so no signed-off path starts at them. The flow leaves them free, so that
+the shift paths get hold repair, and gives the paths from them a setup of ten
+core periods and a hold at the launch edge (``set_multicycle_path -setup 10``
+and ``-hold 9``). This holds for the block as long as the tester keeps both
+controls stable for ten core periods (9.09 ns) before the next rising edge of
+either clock, which any scan protocol at the 10 ns shift period does, and the
+integration notes pass the rule on to the top. The exception changes no
+constraint that the sign-off reads. It only spares the flow a one-period scan
+enable tree across the die, which the shift period does not need.
+
 Crossings and resets
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -868,10 +974,18 @@ Every crossing path and both reset inputs are bounded by ``set_max_delay`` of
 From APB to core this covers the configuration holding word, its request and
 the status acknowledge. From core to APB it covers the status holding word, its
 request, the configuration acknowledge and the need level. It also covers
-``core_rst_n`` and ``apb_presetn`` into their synchronizers. The bound is one
+``core_rst_n`` and ``apb_presetn`` into their synchronizers (in ``func`` only,
+since in ``shift`` the tester drives the resets like any other input, from
+the mean clock arrival with a minimum delay of 0). The bound is one
 core period, while the receiver captures a holding word three core edges
 (2.7 ns) or three APB edges (15 ns) after the request rises, so a word settles
 long before it is used. Each exception carries its reason in a comment.
+
+The flow reads the functional constraints with the test controls free, and
+there the resets keep their hold and removal checks, timed as in ``shift``.
+Hold repair then covers the reset paths of both modes. In the first routed
+pass, which dropped them, removal at the APB reset synchronizer missed by
+25.2 ps in ``shift``.
 
 Worked port budget
 ~~~~~~~~~~~~~~~~~~

@@ -164,7 +164,7 @@ cts: $(RESULTS)/4_cts.odb
 
 $(KEYS)/cts.key: $(RESULTS)/3_place.odb FORCE
 	@cd $(ROOT) && $(KEY) $@ $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(BACKEND_CONFIG) constraints/func.sdc \
-		flow/cts_prepare.tcl flow/cts_finish.tcl flow/macro_clock.tcl flow/scan_restitch.tcl \
+		flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_split.tcl flow/macro_clock.tcl flow/scan_restitch.tcl \
 		flow/stage_report.tcl --
 
 $(RESULTS)/4_cts.odb: $(KEYS)/cts.key
@@ -210,7 +210,7 @@ eco: $(ECO_RESULTS)/6_final.gds
 $(KEYS)/eco.key: $(RESULTS)/6_final.gds FORCE
 	@cd $(ROOT) && $(KEY) $@ $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/6_1_fill.sdc \
 		$(BACKEND_CONFIG) \
-		constraints/shift.sdc flow/eco.tcl flow/detail_route_prepare.tcl flow/final_prepare.tcl \
+		constraints/shift.sdc flow/eco.tcl flow/clock_split.tcl flow/detail_route_prepare.tcl flow/final_prepare.tcl \
 		flow/stage_report.tcl --
 
 $(ECO_RESULTS)/6_final.gds: $(KEYS)/eco.key

@@ -15,6 +15,7 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_WIRE_LAYER = M5
+export CTS_MAX_SLEW_PS = 38
 export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_SL
 export MACRO_CLOCK_STAGE_BUFFER = BUFx4_ASAP7_75t_SL
 export MACRO_CLOCK_EARLY_PS = 10

@@ -18,10 +18,10 @@ source $::env(PROJECT_ROOT)/flow/scan_restitch.tcl
 estimate_parasitics -placement
 
 # Clock pin slew: the limits hold register clock pins to 45 ps at TT and the specification
-# clock nets to 45 ps at SS. Pins over 36 ps at SS here, with placement parasitics, move to a
-# leaf buffer of their own at their centre; the routed leaf wires come out longer.
+# clock nets to 45 ps at SS. Pins still over 40 ps at SS here, with placement parasitics, move
+# to a leaf buffer of their own at their centre, since the routed leaf wires come out longer.
 source $::env(PROJECT_ROOT)/flow/clock_split.tcl
-if {[::split_slow_clock_pins 36 BUFx8_ASAP7_75t_SL cts_clock_split] > 0} {
+if {[::split_slow_clock_pins 40 BUFx8_ASAP7_75t_SL cts_clock_split] > 0} {
     detailed_placement
     estimate_parasitics -placement
 }

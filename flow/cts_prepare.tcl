@@ -5,6 +5,11 @@ set_dont_use $::env(BACKEND_DONT_USE)
 # The platform's clock wire figure (51 ohm/um) is far above the routed trunk and leaf layers.
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
+# The tree builder sizes its stages to the Liberty slew limit, hundreds of ps. The first routed
+# pass had 160 clock pins over the specification's 45 ps at SS, 65 of them inputs of leaf
+# buffers on trunk nets, so the builder gets 38 ps and the route the rest.
+configure_cts_characterization -max_slew $::env(CTS_MAX_SLEW_PS)
+
 # The tree builder would give the SRAMs a macro tree of their own, balanced apart from the
 # flops. Their clock pins are taken off here and join the register tree in cts_finish.tcl.
 set ::macro_clock_nets {}

@@ -1,4 +1,5 @@
-# Clock insertion and skew at SS with the aging derate, over every register and macro clock pin.
+# Clock insertion and skew at SS with the aging derate, over every register and macro clock pin,
+# and the slew at SS on every pin of the clock nets.
 # Run with openroad -no_init -exit. CLOCK_ODB names the database (default 4_cts.odb), and
 # CLOCK_SPEF a parasitics file to read instead of extraction or the placement estimate. The
 # limits bind on the routed database; the placement estimate is a guide for the tree step.
@@ -9,6 +10,7 @@ set results $root/build/flow/results/asap7/polar_decoder/base
 set odb [expr {[info exists ::env(CLOCK_ODB)] ? $::env(CLOCK_ODB) : "$results/4_cts.odb"}]
 set insertion_limit [expr {[info exists ::env(INSERTION_LIMIT_PS)] ? $::env(INSERTION_LIMIT_PS) : 350}]
 set skew_limit [expr {[info exists ::env(SKEW_LIMIT_PS)] ? $::env(SKEW_LIMIT_PS) : 80}]
+set slew_limit [expr {[info exists ::env(SLEW_LIMIT_PS)] ? $::env(SLEW_LIMIT_PS) : 45}]
 set clocks {core_clk apb_pclk}
 
 proc give_up {message} {
@@ -88,6 +90,7 @@ proc walk_clock {port} {
         give_up "no clock port $port"
     }
     set sinks {}
+    set tree_inputs {}
     set tree_cells 0
     set other_loads 0
     set nets [list [$bterm getNet]]
@@ -106,9 +109,11 @@ proc walk_clock {port} {
             set master [$inst getMaster]
             set pin [[$iterm getMTerm] getName]
             if {[string match ICG* [$master getName]] && $pin eq "CLK"} {
+                lappend tree_inputs "[$inst getName]/$pin"
                 lappend nets [[$inst findITerm GCLK] getNet]
             } elseif {[regexp {^(BUF|HB|INV|CKINV)} [$master getName]]} {
                 incr tree_cells
+                lappend tree_inputs "[$inst getName]/$pin"
                 lappend nets [[$inst getFirstOutput] getNet]
             } elseif {([$master isBlock] && $pin eq "clk") || ([$master isSequential] && $pin eq "CLK")} {
                 lappend sinks "[$inst getName]/$pin"
@@ -118,7 +123,7 @@ proc walk_clock {port} {
         }
         set nets [lsearch -all -inline -not -exact $nets NULL]
     }
-    return [list $sinks $tree_cells $other_loads]
+    return [list $sinks $tree_cells $other_loads $tree_inputs]
 }
 
 # Without buffers the port drives every clock pin, and its propagated latency means nothing.
@@ -173,6 +178,36 @@ foreach clock $clocks {
     }
 }
 
+# Slew at SS on every load pin of the clock nets: the clock pins and the inputs of the tree's
+# buffers and gates. The larger of rise and fall counts.
+set slew_rows {}
+foreach clock $clocks {
+    lassign [walk_clock $clock] sinks tree_cells other_loads tree_inputs
+    set over 0
+    set worst ""
+    foreach name [concat $sinks $tree_inputs] {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} {
+            give_up "timer does not know pin $name"
+        }
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew]} {
+            give_up "no slew at $name (read '$slew')"
+        }
+        if {$slew > $slew_limit} {
+            incr over
+            puts [format "slew over: %s %.1f ps" $name $slew]
+        }
+        if {$worst eq "" || $slew > [lindex $worst 0]} {
+            set worst [list $slew $name]
+        }
+    }
+    lappend slew_rows [list $clock [expr {[llength $sinks] + [llength $tree_inputs]}] $over {*}$worst]
+    if {$over} {
+        lappend problems [format "%s slew over %s ps on %d pins, worst %.1f ps at %s" $clock $slew_limit $over {*}$worst]
+    }
+}
+
 # Report
 puts "\nClock insertion and skew, SS 0.63 V 100 C, late derates of constraints/func.sdc, parasitics $parasitics"
 puts "database $odb\n"
@@ -186,7 +221,13 @@ foreach row $rows {
     puts "[lindex $row 0] latest: [lindex $row 6]"
     puts "[lindex $row 0] earliest: [lindex $row 7]"
 }
-puts "limits: insertion $insertion_limit ps, skew $skew_limit ps\n"
+puts ""
+puts [format "%-10s %7s %10s %15s  %s" clock pins over "worst slew (ps)" "worst pin"]
+foreach row $slew_rows {
+    lassign $row clock count over worst name
+    puts [format "%-10s %7d %10d %15.1f  %s" $clock $count $over $worst $name]
+}
+puts "limits: insertion $insertion_limit ps, skew $skew_limit ps, clock slew $slew_limit ps\n"
 foreach problem $problems {
     puts "FAIL: $problem"
 }
