@@ -1033,7 +1033,10 @@ model's, and accepts either outcome wherever the interface document allows two.
 
 The testbench is written from the interface document alone, by an engineer who
 writes none of the RTL, so that a misreading of the interface does not pass into
-both.
+both. One check of ``test=config`` is the exception. It takes the time that an
+idle configuration crossing needs from section "Clocks, resets and crossings"
+of this document, because the 100 ns of the interface leave room for a crossing
+that sends more than it should.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -1062,8 +1065,13 @@ both.
        are full
    * - ``test=config``
      - ``CONFIG`` writes at random times while code words load, decode and
-       drain, two writes in quick succession, the same value twice
-     - old or new configuration as the interface allows
+       drain, two writes in quick succession, the same value twice, then
+       eighteen writes with the crossing idle at different APB phases, six of
+       them just after a write to ``COUNT``, each followed by an N = 32 code
+       word whose descriptor transfers no sooner than two APB periods and three
+       core periods after the write
+     - old or new configuration as the interface allows, and the new value for
+       each code word after an idle write
    * - ``test=registers``
      - reset values, writes of all ones, writes to read-only registers, reads
        and writes of unmapped addresses, traffic between them
@@ -1120,19 +1128,24 @@ scripts. On every landing CI runs
 ``signoff run signoff/polar_decoder.toml --only lock,design,bench,mutants``,
 which runs coverage too.
 
-Five mutants of the sign-off draw survive the bench. Each was traced by hand
-and compared port by port with the unmutated RTL over all twelve runs, and none
-changes what the interface document constrains at the ports:
+Two mutants of the sign-off draw survive the bench. One inverts the clock-gate
+test pin on a quarter of the write-permutation register, and the other holds a
+read-permutation gate enable at 1. Both registers then load in extra cycles
+whose contents nothing uses, so no port shows either mutant. A check on the
+gate enables would have to reach inside the design, which the sign-off's rules
+for the bench refuse, and the mutants run on a flattened netlist that has no
+such hierarchy. Only a proof of equivalence can settle them, and the sign-off's
+proof does not finish on these two within its time limit.
 
-- a clock-gate test pin inverted on a quarter of the write-permutation register,
-  and a read-permutation gate enable stuck at 1: both registers then load in
-  extra cycles, whose contents nothing uses;
-- the APB side's pending flag stuck at 1 (two mutants): the configuration is
-  resent endlessly, which changes only when a new value arrives, within the
-  100 ns that the interface allows;
-- ``apb_paddr[3]`` stuck at 0 in the ``CONFIG`` address compare: a write to
-  0x008 then starts a configuration transfer, but ``CONFIG`` itself is
-  unchanged, so the transfer resends the same value.
+Three other mutants change only the time that a ``CONFIG`` write takes to reach
+the core, and the idle-crossing checks of ``test=config`` catch them. With the
+APB side's pending flag stuck at 1 (two mutants), the configuration is resent
+endlessly, and a new value can wait for the resend in flight. With
+``apb_paddr[3]`` stuck at 0 in the ``CONFIG`` address compare, a write to
+``COUNT`` starts a transfer of the unchanged value, and a ``CONFIG`` write just
+after it waits for that transfer. Either way the new value can reach the core
+up to 20 ns later than an idle crossing takes, which is still inside the 100 ns
+of the interface.
 
 Some behaviour is not reached by any run. The 32-cycle wait before a status
 transfer after a core reset cannot be exercised from the ports, because

@@ -96,6 +96,7 @@ module polar_decoder_tb;
   real period_ns;
   real core_drive_ns;
   real core_late_ns;
+  real config_reach_ns;
   int unsigned prng;
   int error_count = 0;
   string first_error;
@@ -116,6 +117,7 @@ module polar_decoder_tb;
   int group_of_word [0:MAX_GROUPS-1];
   int group_epoch [0:MAX_GROUPS-1];
   realtime group_descriptor_time [0:MAX_GROUPS-1];
+  int word_config [0:MAX_GROUPS-1];
 
   // Input driver
   int in_index = 0;
@@ -179,6 +181,7 @@ module polar_decoder_tb;
   bit apb_done = 1'b0;
   logic [31:0] apb_done_data;
   bit apb_done_error;
+  realtime apb_done_time;
   int apb_done_fall_edge;
   int apb_done_high_edges;
   bit apb_setup_normal;
@@ -294,6 +297,7 @@ module polar_decoder_tb;
     word = 0;
     for (int g = 0; g < MAX_GROUPS; g++) begin
       word_of_group[g] = -1;
+      word_config[g] = -1;
       group_epoch[g] = -1;
       group_descriptor_time[g] = 0;
     end
@@ -475,6 +479,8 @@ module polar_decoder_tb;
           if (!head_seen)
             head_valid_time = $realtime;
           head_mask = allowed_configs(queue_descriptor_time[0], head_valid_time);
+          if (word_config[word] >= 0)
+            head_mask = 1 << word_config[word];
           if ($countones(head_mask) > 1)
             words_with_choice++;
         end
@@ -574,6 +580,7 @@ module polar_decoder_tb;
         apb_done = 1'b1;
         apb_done_data = apb_prdata;
         apb_done_error = apb_pslverr;
+        apb_done_time = $realtime;
         apb_done_fall_edge = window ? apb_fall_edges : -1;
         apb_done_high_edges = apb_presetn ? apb_high_edges : 0;
         if (!apb_pwrite && $isunknown(apb_prdata))
@@ -940,9 +947,9 @@ module polar_decoder_tb;
     stall_min = 50;
     stall_max = 600;
     in_gap_percent = 15;
-    send_groups(group_count);
+    send_groups(phase_start[1]);
     step = 0;
-    while (in_index < group_start[group_count - 2]) begin
+    while (in_index < group_start[phase_start[1] - 2]) begin
       wait_ns(100.0 + random_below(900));
       case (step % 6)
         0: write_config(configs[1]);
@@ -966,6 +973,45 @@ module polar_decoder_tb;
     check_status_registers();
     if (step < 6)
       report($sformatf("only %0d CONFIG write steps during traffic", step));
+
+    // CONFIG writes with the crossing idle, at several APB phases
+    write_config(configs[0]);
+    settle_config();
+    ready_mode = 1;
+    stall_chance = 0;
+    in_gap_percent = 0;
+    for (int g = phase_start[1]; g < group_count; g++) begin
+      repeat ((g - phase_start[1]) % 7)
+        apb_step();
+      config_reach(g, (g - phase_start[1]) % 2 == 0 ? 3 : 0, (g - phase_start[1]) % 3 == 2);
+      wait_idle();
+      settle_config();
+    end
+    check_status_registers();
+  endtask
+
+  // Section "Clocks, resets and crossings" of the specification lets an idle
+  // crossing take an APB edge to set the pending flag after a CONFIG write, one
+  // to raise the request and three core edges to capture. A code word whose
+  // descriptor follows that must decode with the new value, though the interface
+  // alone allows the old one, and a write to COUNT just before must not delay it.
+  task automatic config_reach(int group, int index, bit after_count);
+    realtime written;
+    if (after_count)
+      apb_write(COUNT_ADDRESS, configs[index], 1'b1);
+    write_config(configs[index]);
+    written = apb_done_time;
+    word_config[word_of_group[group]] = index;
+    if (written + config_reach_ns > $realtime)
+      wait_ns(written + config_reach_ns - $realtime);
+    send_groups(group + 1);
+    wait_sent(group + 1);
+    if (after_count)
+      $display("%0.3f ns: CONFIG %08h written after COUNT, descriptor of group %0d taken %0.3f ns after it",
+               $realtime, configs[index], group, group_descriptor_time[group] - written);
+    else
+      $display("%0.3f ns: CONFIG %08h written, descriptor of group %0d taken %0.3f ns after it",
+               $realtime, configs[index], group, group_descriptor_time[group] - written);
   endtask
 
   task automatic test_registers();
@@ -1553,6 +1599,7 @@ module polar_decoder_tb;
     prng = 32'h2545_F491;
     core_drive_ns = period_ns * 0.1;
     core_late_ns = period_ns * 0.2;
+    config_reach_ns = 4 * APB_HALF_NS + 3 * period_ns;
 
     error_count = 0;
     first_error = "";
@@ -1604,6 +1651,7 @@ module polar_decoder_tb;
     apb_done = 1'b0;
     apb_done_data = '0;
     apb_done_error = 1'b0;
+    apb_done_time = 0;
     apb_setup_normal = 1'b0;
     config_register = RESET_CONFIG;
     event_count = 0;

@@ -219,6 +219,14 @@ def config():
     for index in range(28):
         log2n = [5, 6, 7, 5, 8, 6, 5, 7][index % 8]
         case.word(log2n, [0.0, 1.0, 2.0][index % 3], 5000 + index)
+
+    # Short code words that show which of the first and fourth values decoded them
+    case.phase()
+    for index in range(18):
+        seed = 5100 + index
+        apart = {outcome(5, 1.0, seed, configs[k]).iterations for k in (0, 3)}
+        assert len(apart) == 2, "config: a probe code word does not tell its CONFIG"
+        case.word(5, 1.0, seed)
     return case
 
 
