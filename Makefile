@@ -6,10 +6,17 @@ export TMPDIR ?= /tmp
 
 SIGNOFF_CONFIG := signoff/polar_decoder.toml
 
-.PHONY: ci model fourstate bench bench-mutants place early check cases clean
+.PHONY: ci ci-function ci-flow model fourstate bench bench-mutants place early check cases clean
 
-# What CI runs on every landing
-ci: model fourstate bench-mutants place check early
+# What CI runs on every landing: the function checks beside the flow, which takes longest
+ci:
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-flow
+
+ci-function: model fourstate bench-mutants
+
+ci-flow: place
+	$(MAKE) --no-print-directory check
+	$(MAKE) --no-print-directory early
 
 # Reference model tests
 model:
@@ -105,3 +112,43 @@ own-checks:
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+# Hand-off views of the routed block for the modem top, in build/views:
+# GDS, abstract LEF, netlists, SPEF, constraints of both modes and timing models at SS, TT
+# and FF, then their check. Two threads, one OpenROAD session at a time.
+FLOW_HOME ?= /opt/orfs/flow
+VIEWS := build/views
+VIEWS_SOURCE := $(OWN_RESULTS)
+VIEWS_ORFS = env VIEWS_DIR=$(CURDIR)/$(VIEWS) VIEWS_SOURCE=$(CURDIR)/$(VIEWS_SOURCE) \
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/backend.mk \
+	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(CURDIR)/build/flow FLOW_BUILD=$(CURDIR)/build/flow \
+	FLOW_VARIANT=views NUM_CORES=2
+.PHONY: views check-views check-views-case
+
+views:
+	for file in 6_final.odb 6_final.spef 6_final.gds; do \
+		test -s $(VIEWS_SOURCE)/$$file || { echo "views: no $(VIEWS_SOURCE)/$$file"; exit 1; }; \
+	done
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/work
+	cp $(VIEWS_SOURCE)/6_final.gds $(VIEWS)/polar_decoder.gds
+	cp $(VIEWS_SOURCE)/6_final.spef $(VIEWS)/polar_decoder_ss.spef
+	ln -f $(VIEWS)/polar_decoder_ss.spef $(VIEWS)/polar_decoder_tt.spef
+	ln -f $(VIEWS)/polar_decoder_ss.spef $(VIEWS)/polar_decoder_ff.spef
+	python3 scripts/views/views.py spef --spef $(VIEWS_SOURCE)/6_final.spef --out $(VIEWS)/work/outputs.spef
+	timeout 1800 $(VIEWS_ORFS) RUN_SCRIPT=$(CURDIR)/scripts/views/block.tcl RUN_LOG_NAME_STEM=views_block run
+	for corner in ss tt ff; do \
+		VIEWS_CORNER=$$corner timeout 1800 $(VIEWS_ORFS) RUN_SCRIPT=$(CURDIR)/scripts/views/model.tcl \
+			RUN_LOG_NAME_STEM=views_model_$$corner run; \
+		python3 scripts/views/views.py liberty --corner $$corner --dir $(VIEWS); \
+	done
+	python3 scripts/views/views.py manifest --dir $(VIEWS) --source $(VIEWS_SOURCE)
+	$(MAKE) --no-print-directory check-views
+
+# The views read back into OpenROAD, against the routed block
+check-views:
+	python3 scripts/check_views.py --views $(VIEWS) --source $(VIEWS_SOURCE)
+
+# The same check on a model with one arc skewed (tests/cases), which it must fail
+check-views-case:
+	python3 scripts/check_views.py --views $(VIEWS) --source $(VIEWS_SOURCE) \
+		--case tests/cases/views_skewed_arc.json --expect-fail
