@@ -63,20 +63,23 @@ SIGNOFF_FLAGS ?=
 .PHONY: layout signoff
 
 layout:
-	$(MAKE) -f flow/Makefile place check final
+	$(MAKE) -f flow/Makefile place check final eco
 
 signoff: layout
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/polar_decoder || status=1; \
-	$(MAKE) --no-print-directory own-checks SCAN_ODB=$(OWN_RESULTS)/6_final.odb CLOCK_ODB=$(OWN_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory own-checks SCAN_ODB=$(FINAL_RESULTS)/6_final.odb CLOCK_ODB=$(FINAL_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
 # Own checks that the sign-off command does not make (see scripts/README.rst)
 OWN_RESULTS := build/flow/results/asap7/polar_decoder/base
+# The routed database after the ECO stage, which make layout ends with
+FINAL_RESULTS := build/flow/results/asap7/polar_decoder/eco
 SCAN_ODB ?= $(OWN_RESULTS)/3_place.odb
 CLOCK_ODB ?= $(OWN_RESULTS)/4_cts.odb
-ROUTED_ODB ?= $(OWN_RESULTS)/6_final.odb
-CHECK_ODB ?= $(OWN_RESULTS)/6_final.odb
+ROUTED_ODB ?= $(FINAL_RESULTS)/6_final.odb
+CHECK_ODB ?= $(FINAL_RESULTS)/6_final.odb
 
 .PHONY: scan-shift clock-report clock-layers vt-share utilization own-checks
 
@@ -108,7 +111,7 @@ utilization:
 # Every own check runs, and the target fails when one of them failed
 own-checks:
 	status=0; \
-	for check in scan-shift clock-report clock-layers vt-share utilization; do \
+	for check in scan-shift fourstate clock-report clock-layers vt-share utilization; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -118,7 +121,7 @@ own-checks:
 # and FF, then their check. Two threads, one OpenROAD session at a time.
 FLOW_HOME ?= /opt/orfs/flow
 VIEWS := build/views
-VIEWS_SOURCE := $(OWN_RESULTS)
+VIEWS_SOURCE := $(FINAL_RESULTS)
 VIEWS_ORFS = env VIEWS_DIR=$(CURDIR)/$(VIEWS) VIEWS_SOURCE=$(CURDIR)/$(VIEWS_SOURCE) \
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/backend.mk \
 	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(CURDIR)/build/flow FLOW_BUILD=$(CURDIR)/build/flow \

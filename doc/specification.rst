@@ -719,7 +719,11 @@ other clock net is a trunk net (the port net, and the nets of the trunk, branch
 and clock-gate inputs). Leaf nets may route on M2 to M7. Trunk nets route on M6
 and M7. A segment of a trunk net on M1 to M5 counts as pin access when every
 point of it lies within 2 um of one of that net's own pins, driver or load, and
-any other trunk wire below M6 is an error. The clock-wire-by-layer report lists
+any other trunk wire below M6 is an error. The window is 2 um because the via
+stack from a cell pin on M1 up to M6 may have to step past the pins of the
+neighbouring cells and the power straps on M5, which takes the router a few
+tracks on each layer, while a trunk that runs between branches below M6 is
+longer than that. The clock-wire-by-layer report lists
 each clock net's wire length by layer and the trunk wire below M6 outside pin
 access, which must be zero.
 

@@ -20,8 +20,10 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KEY = python3 $(ROOT)/flow/stage_key.py
 RTL = $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(DESIGN_JSON))
 
-# The platform overwrites DONT_USE_CELLS, so it goes on the command line.
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The platform overwrites DONT_USE_CELLS, so it goes on the command line. The stock flow runs
+# one step at a time (-j1): its do- steps name no prerequisites, and CI runs this flow beside
+# the function checks under make -j2.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(BUILD) \
 	FLOW_BUILD=$(BUILD) DESIGN_JSON=$(DESIGN_JSON) NUM_CORES=$(NUM_CORES) ABC_AREA=$(ABC_AREA) \
 	DONT_USE_CELLS="$$(sed -n 's/^export DONT_USE_CELLS = //p' $(SETTINGS)/grade2.mk)"
@@ -151,7 +153,7 @@ FORCE:
 
 # Back end, on flow/backend.mk: clock tree, global route, detailed route with fill cells,
 # final report and GDS. Global routing is judged before detailed routing is started.
-ORFS_BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_BACKEND = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/backend.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(BUILD) \
 	FLOW_BUILD=$(BUILD) DESIGN_JSON=$(DESIGN_JSON) NUM_CORES=$(NUM_CORES) ABC_AREA=$(ABC_AREA) \
 	DONT_USE_CELLS="$$(sed -n 's/^export DONT_USE_CELLS = //p' $(SETTINGS)/grade2.mk)"
@@ -200,10 +202,10 @@ $(KEYS)/final.key: $(RESULTS)/5_route.odb FORCE
 $(RESULTS)/6_final.gds: $(KEYS)/final.key
 	$(ORFS_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-# ECO on the routed database: slew, clock pin slew, and the reset inputs' removal and hold in
-# scan shift. flow/eco.tcl writes the eco variant's 6_1_fill.odb, and the variant's final
-# report and GDS follow from it as in the base variant. Its detailed route still stops on a pin
-# without an access point (DRT-1231), so make layout does not run it yet.
+# ECO on the routed database with the extracted parasitics: slew, setup and hold repair with
+# small margins, and removal at the reset synchronizers. flow/eco.tcl writes the eco variant's
+# 6_1_fill.odb, and the variant's final report and GDS follow from it as in the base variant.
+# make layout ends here, and sign-off, the own checks and the views read the eco variant.
 ECO_RESULTS := $(BUILD)/results/asap7/polar_decoder/eco
 eco: $(ECO_RESULTS)/6_final.gds
 
@@ -218,4 +220,5 @@ $(ECO_RESULTS)/6_final.gds: $(KEYS)/eco.key
 	$(ORFS_BACKEND) FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco run
 	test -s $(ECO_RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS_BACKEND) FLOW_VARIANT=eco do-6_report do-gds

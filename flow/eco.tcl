@@ -16,28 +16,10 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $base/6_final.spef
 }
 
-# The flow's constraints, with the reset inputs timed as in scan shift. The functional
-# constraints bound the resets by a maximum delay and drop their hold, while in shift the
-# tester drives them like any input, and sign-off found removal at the APB reset
-# synchronizer 25 ps short there. This session keeps their hold and gives them the shift
-# mode's minimum input delay, so that hold repair covers both modes.
-set file [open $base/6_final.sdc]
-set constraints [read $file]
-close $file
-set reset_hold {set_false_path -hold\\\s+-from \[list \[get_ports \{apb_presetn\}\]\\\s+\[get_ports \{core_rst_n\}\]\]}
-if {[regexp -all $reset_hold $constraints] != 1} {
-    utl::error FLW 960 "eco: the reset hold exception is not in 6_final.sdc once"
-}
-regsub $reset_hold $constraints "" constraints
-set session_sdc $::env(RESULTS_DIR)/7_eco_session.sdc
-set file [open $session_sdc w]
-puts $file $constraints
-close $file
-read_sdc $session_sdc
+# The flow's constraints as the final report read them: scan controls free, and the reset
+# inputs timed for hold and removal as scan shift times them (constraints/func.sdc)
+read_sdc $base/6_final.sdc
 set_propagated_clock [all_clocks]
-source /opt/signoff/sdc.tcl
-set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports core_rst_n]
-set_input_delay {*}[at_mean_arrival apb_pclk] -min 0 [get_ports apb_presetn]
 
 proc report_eco {title} {
     puts "\n==== $title"
@@ -62,14 +44,12 @@ source $::env(PROJECT_ROOT)/flow/detail_route_prepare.tcl
 remove_fillers
 global_route -start_incremental
 
-# Clock pin slew: 45 ps at TT by the limits; 40 ps at SS leaves room for the route.
-source $::env(PROJECT_ROOT)/flow/clock_split.tcl
-::split_slow_clock_pins 40 BUFx8_ASAP7_75t_SL eco_clock_split
-
-# Slew, then setup and hold at both corners
-repair_design -slew_margin 15 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin 0 -verbose
-repair_timing -hold -hold_margin 5 -verbose
+# Slew, then setup and hold at both corners, with the extracted parasitics. The margins are
+# small, so that only the pins and paths that miss change and few nets are routed again.
+# Buffer removal stays off: it took the scan output ports' buffers in the flow's repairs.
+repair_design -slew_margin 5 -cap_margin 5 -verbose
+repair_timing -setup -setup_margin 3 -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 3 -skip_buffer_removal -verbose
 
 # Removal at the reset synchronizers gets 10 ps at every corner, one delay cell at a time
 # between the reset input's buffer and its loads. New nets have no parasitics until the
@@ -113,34 +93,11 @@ foreach inst $held {
 check_placement -verbose
 utl::info FLW 961 "eco: [llength $changed] new or resized cells"
 
-# Wires of every net on a changed cell and on its neighbours go, and the router redraws them.
-# A new cell can take the access points of a pin beside it, and the router then stops on that
-# pin (DRT-1231) although its net was not touched.
-set units [$block getDbUnitsPerMicron]
-set reach [expr {round(1.0 * $units)}]
-set bucket [expr {2 * $reach}]
-set cells [dict create]
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    for {set x [expr {[$box xMin] / $bucket}]} {$x <= [$box xMax] / $bucket} {incr x} {
-        dict lappend cells $x,[expr {[$box yMin] / $bucket}] $inst
-    }
-}
-set touched [dict create]
-foreach inst $changed {
-    set box [$inst getBBox]
-    for {set x [expr {([$box xMin] - $reach) / $bucket}]} {$x <= ([$box xMax] + $reach) / $bucket} {incr x} {
-        for {set y [expr {([$box yMin] - $reach) / $bucket}]} {$y <= ([$box yMax] + $reach) / $bucket} {incr y} {
-            if {[dict exists $cells $x,$y]} {
-                foreach other [dict get $cells $x,$y] {
-                    dict set touched [$other getName] $other
-                }
-            }
-        }
-    }
-}
+# Wires of every net on a new or resized cell go, and the router redraws them. A net that
+# keeps its wires but whose pin loses its access points beside a new cell stops the route
+# (DRT-1231): the retries below route that net too.
 set nets [dict create]
-foreach inst [dict values $touched] {
+foreach inst $changed {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -154,18 +111,75 @@ dict for {name net} $nets {
         odb::dbWire_destroy $wire
     }
 }
-utl::info FLW 962 "eco: [dict size $touched] cells within 1 um of a change, [dict size $nets] nets rerouted"
+utl::info FLW 962 "eco: [llength $changed] cells changed, [dict size $nets] nets rerouted"
 global_route -end_incremental
 
 # The router takes every net with guides as a net to route, and the routed database keeps the
-# guides of all of them. Only the nets whose wires went keep theirs.
+# guides of all of them. Only the nets whose wires went keep theirs; the others' are kept
+# aside for the retries below.
+set saved_guides [dict create]
 foreach net [$block getNets] {
-    if {![dict exists $nets [$net getName]]} {
-        $net clearGuides
+    if {[dict exists $nets [$net getName]]} {
+        continue
     }
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+            [$box xMax] [$box yMax] [$guide isCongested]]
+    }
+    if {[llength $guides]} {
+        dict set saved_guides [$net getName] $guides
+    }
+    $net clearGuides
 }
 
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+# The router computes access points only for the pins of nets that it routes, yet it also needs
+# them on a net that keeps its wires when that net's pin lies in a routed region. Where a cell
+# of that kind has no routed twin, the route stops on the pin (DRT-1231). That net is then
+# routed as well, with its old guides, and the route starts again.
+proc reroute_net {net guides} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    foreach guide $guides {
+        lassign $guide layer via_layer x_min y_min x_max y_max congested
+        if {$via_layer eq "NULL"} {
+            set via_layer $layer
+        }
+        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_min $y_min $x_max $y_max] $congested
+    }
+}
+set attempt 0
+while {1} {
+    incr attempt
+    utl::redirectStringBegin
+    set failed [catch {
+        detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    } message]
+    set output [utl::redirectStringEnd]
+    puts $output
+    if {!$failed} {
+        break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {![llength $pins] || $attempt >= 20} {
+        utl::error FLW 965 "eco: detailed route failed in attempt $attempt: $message"
+    }
+    foreach {line pin} $pins {
+        set separator [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$separator - 1}]]]
+        set net [[$inst findITerm [string range $pin [expr {$separator + 1}] end]] getNet]
+        set name [$net getName]
+        if {[dict exists $nets $name] || ![dict exists $saved_guides $name]} {
+            utl::error FLW 966 "eco: $pin has no access point on a net that is already routed"
+        }
+        reroute_net $net [dict get $saved_guides $name]
+        dict set nets $name $net
+        utl::info FLW 967 "eco: attempt $attempt stopped at $pin, net $name is routed too"
+    }
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -188,7 +188,32 @@ proc ::scan_port_net {block name} {
             }
         }
     }
-    return $net
+    # The flow buffers no port that the RTL leaves unread or ties off, so the scan ports get
+    # their buffer here, as buffer_ports gives every other port.
+    regsub -all {[][]} $name _ stem
+    set out [odb::dbNet_create $block "${stem}buffered"]
+    set inst [::scan_port_buffer $block $bterm]
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $out
+    return $out
+}
+
+# A port buffer of the kind that buffer_ports inserts, at the port's place inside the core;
+# detailed placement legalizes it.
+proc ::scan_port_buffer {block bterm} {
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    if {$master eq "NULL"} {
+        utl::error FLW 919 "no BUFx2_ASAP7_75t_L for the scan port buffers"
+    }
+    regsub -all {[][]} [$bterm getName] _ stem
+    set inst [odb::dbInst_create $block $master "scan_port_buffer_${stem}"]
+    set core [$block getCoreArea]
+    set box [$bterm getBBox]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
 }
 
 # The scan output port takes the last flop's output in place of the RTL's tie-off,
@@ -208,8 +233,14 @@ proc ::scan_drive_output {block name net} {
             return
         }
     }
+    # No port buffer: one is added between the chain's last flop and the port
     $bterm disconnect
-    $bterm connect $net
+    regsub -all {[][]} $name _ stem
+    set out [odb::dbNet_create $block "${stem}buffered"]
+    $bterm connect $out
+    set inst [::scan_port_buffer $block $bterm]
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $out
     if {$port_net ne "NULL"} {
         ::scan_drop_tie $port_net
     }
