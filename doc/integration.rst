@@ -14,9 +14,9 @@ What is seen at the ports and in the registers is in "Polar decoder
 interface", and the design behind it in "Polar decoder specification".
 
 Every measured figure in these notes comes from one run, the ``make signoff``
-of a clean checkout of commit ``aa2710d``, which we call the clean-checkout
+of a clean checkout of commit ``aa2710d``, named below the clean-checkout
 sign-off run of aa2710d. The pins and straps are read from its routed
-database, and the other figures from its sign-off report and our own checks in
+database, and the other figures from its sign-off report and the project's own checks in
 the same run.
 
 Outline and pins
@@ -210,7 +210,7 @@ how far the registers on port paths lie from it, against the 30 ps of Polar
 decoder specification, section "Clock tree", subsection "Limits". The figures
 in ``shift`` are the same.
 
-Our clock insertion and skew report on the same routed database ("Scripts",
+The project's clock insertion and skew report on the same routed database ("Scripts",
 section "clock_report.tcl") gives the latest late arrival at SS, the figure to
 cover when the top's tree is built for the slowest register. It is 368.2 ps for
 ``core_clk``, with 92.5 ps from the earliest to the latest register, and 69.5
@@ -444,7 +444,7 @@ clock domain.
      - 154.716
      - as shifted in
 
-The chains hold 10,505 flops in all. The figures come from our scan shift check
+The chains hold 10,505 flops in all. The figures come from the project's scan shift check
 on the routed netlist of that run ("Scripts", section "scan_shift/run.py"),
 which shifted a stream through all nine chains at 100 MHz and found every chain
 delivering it after its length. The kit's scan flop has only an
@@ -538,7 +538,12 @@ only for a load near the 5 fF of the constraints, and the top should buffer
 them close to the pin. The other open items are on nets and paths inside the
 block.
 
-Our own checks ("Scripts") ran at the end of the same run, on its routed
+The cause of the ``port_buffers`` item is in the flow: its port buffering skips
+ports that the RTL ties off, as the scan outputs are before the chains are
+stitched. From commit ``a8fb373`` the stitch puts a buffer at each scan port;
+no full run has read that change yet.
+
+The project's own checks ("Scripts") ran at the end of the same run, on its routed
 database.
 
 .. list-table:: Own checks (clean-checkout sign-off run of aa2710d)

@@ -37,7 +37,132 @@ Clock slew
    below their leaf buffer (11 nets, 52 pins). The data nets' repair margin
    went from 10% to 20%.
 
+Not in this run
+   The sibling clock split (commit ``a164999``), the scan port buffers and the
+   ECO stage inside ``make layout`` (commit ``a8fb373``) came after it. The
+   ECO stage was run on this run's routed database on its own (below).
+
 Results
 -------
 
-TBD
+Stage times at eight threads (ORFS logs of the run): floorplan 89 s, global
+placement 690 s, placement repair 272 s, detailed placement 256 s, clock tree
+and its repair 451 s, global route with repair 3,632 s, detailed route 6,007 s,
+final report 341 s. The sign-off took about 40 minutes, the own checks and
+views the rest, about four and a half hours in all.
+
+The tree step's hold repair inserted 9,023 cells and left ``scan_in[2]`` to
+its first flop 31.6 ps short at placement parasitics (``RSZ-0064``). Global
+route sat 69 extra iterations and ended with no overflow at 895,011 um; it
+took the non-default rule off two trunk nets (``GRT-0273``). Detailed route
+converged in seven iterations (17,097, 2,555, 1,870, 89, 20, 20, 0
+violations). The routed database holds 9,449 ``hold*`` cells (8,619
+``HB4xp67``).
+
+Sign-off (``signoff run --record``): ``SIGNOFF FAIL polar_decoder (not signed
+off): 23 passed; failed: ir, clocks; open: slack, electrical``. ``ir`` and
+``clocks`` pass every measured item and fail only on their pending rows, which
+are now removed.
+
+.. list-table:: Before (routed pass, dda8eb5) and after (this run, aa2710d)
+   :header-rows: 1
+
+   * - Item
+     - Routed pass
+     - This run
+     - Limit
+   * - setup, func, SS
+     - +9.4 ps
+     - -1.7 ps on 2 of 22,815 endpoints
+     - 0
+   * - hold, worst of modes and corners
+     - -25.2 ps (removal in shift at ``apb_reset_sync``)
+     - +11.4 ps (shift, FF)
+     - 0
+   * - static drop, VDD / VSS
+     - 2.47% / 2.50%
+     - 1.53% / 1.46%, at ``clkbuf_1_0_0_core_clk`` (107.2, 53.7)
+     - 2%
+   * - clock pin slew, TT
+     - 11 pins over 60 ps, 81.1 ps
+     - 0 pins over, 44.9 ps
+     - 45 ps
+   * - data slew, SS
+     - 41 pins over, 136.7 ps
+     - 44 pins over, 114.1 ps
+     - 90 ps
+   * - data slew, TT
+     - 3 pins over
+     - 9 pins over, 92.2 ps
+     - 90 ps
+   * - port buffers
+     - pass
+     - ``scan_out[0]``, ``[6]``, ``[7]`` without one
+     - every port
+   * - core_clk insertion / skew, SS with aging (own check)
+     - 338.9 / 66.6 ps
+     - 368.2 / 92.5 ps
+     - 350 / 80 ps
+   * - clock net pins over 45 ps at SS (own check)
+     - 160, 87.5 ps (counted after that run)
+     - 104, 87.7 ps
+     - 0
+   * - trunk wire below M6 outside pin access (own check)
+     - 46.8 um on 43 nets
+     - 32.6 um on 29 nets
+     - 0
+   * - hold cells
+     - 9,351 (933.1 um2)
+     - 9,449
+     - as few as the paths need
+   * - power, workload at TT
+     - 98.2 mW
+     - 98.4 mW (74.2 mW in the macros)
+     - none
+
+The own checks of the run: scan shift PASS (nine chains, 0 wrong bits), clock
+report FAIL (insertion, skew, clock net slew), clock wire by layer FAIL, SLVT
+share PASS (7.0%), utilization PASS (47.99% against 48%). Bench, coverage
+(100% lines, 99.65% branches), mutants (28 of 30 killed, control 20 of 20),
+gate-level simulation, LVS, DRC, equivalence and crossings pass.
+
+Causes of what is left
+----------------------
+
+Setup
+   The two endpoints lie behind ``core.right_side.side_odd``, whose clock
+   arrives 75 ps after the capturing register's. The flow repairs setup at
+   global route with margin 0, and detailed routing took the last 1.7 ps.
+
+Data slew
+   The flow repairs slew with global-route parasitics and a 20% margin; the
+   routed wires of 44 nets are longer than their guides promised. Both are the
+   ECO stage's to repair, with the extracted parasitics.
+
+Port buffers
+   The flow's port buffering skips ports that the RTL ties off, and the scan
+   outputs are tied off until the stitch drives them from the last flop of
+   each chain. Three chains ended with no repair buffer on that net by chance.
+   The stitch now adds a port buffer on every scan port (commit ``a8fb373``;
+   checked on this run's placement: all 18 scan ports buffered).
+
+Clock insertion and skew
+   The clock split after the tree hung the moved registers one stage below
+   their leaf buffer, which added a stage on the latest branch
+   (``loader.lower_half[20]``, 368.2 ps). The split now hangs them on a sibling
+   of the leaf buffer (commit ``a164999``), which cut the tree step's latest
+   arrival on this run's placement from 394.7 to 377.0 ps, and skew from 137.8
+   to 118.3 ps. That is still over 350 ps.
+
+Clock net slew at SS
+   104 pins, of which most are inputs of the leaf buffers of
+   ``core_clk_regs``, on trunk nets that reach leaf buffers up to 100 um apart.
+   The sign-off's electrical check does not judge clock nets against 45 ps, so
+   only the project's clock report shows them.
+
+Trunk wire below M6
+   29 nets keep short pieces below M6 outside the 2 um pin-access window,
+   0.1 to 4.9 um each, where the router reaches a leaf buffer's pin through
+   blocked M6 tracks.
+
+

@@ -2,9 +2,9 @@ Hold buffers by class (routed pass)
 ===================================
 
 The routed pass (commit dda8eb5) holds 9,351 cells named ``hold*``, 933.1 um2,
-against 8,981 that the repair after the clock tree reported. We traced every
-scan flop's ``SI`` back through buffers and delay cells to the flop that drives
-it, and read the hold slack at each ``SI`` at FF with the final SPEF and the
+against 8,981 that the repair after the clock tree reported. Every scan flop's
+``SI`` was traced back through buffers and delay cells to the flop that drives
+it, and the hold slack was read at each ``SI`` at FF with the final SPEF and the
 functional constraints (``scripts`` not committed, read in scratch sessions on
 ``6_final.odb``).
 

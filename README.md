@@ -6,39 +6,46 @@
 32 butterfly units and twelve `fakeram_256x128` message banks, and is built
 flat on ASAP7 at 1.1 GHz with OpenROAD-flow-scripts.
 
-![Routed design, macro row in the north](runs/routed-pass.png)
+![Routed design of the clean-checkout run, macro row in the north](runs/closure-pass.png)
 
-The design is not signed off. The RTL is frozen (specification, "RTL
-freeze"): P = 32, core 270.918 x 180.630 um, die 275.238 x 184.950 um. The
-routed pass took it from the floorplan through the clock tree, global and
-detailed route (0 violations) to GDS, and the full sign-off in both modes at
-SS, TT and FF ended `SIGNOFF FAIL` on four checks: removal and hold of the
-APB reset input in scan shift, clock pin slew on 11 registers, data slew on 41
-pins at SS, and static IR drop of 2.5% against 2% (see [the routed
-pass](runs/routed-pass.rst)). Setup and hold in the functional mode pass at
-every corner. Each miss stands in `signoff/pending`.
+The design is not signed off, and release 1.0 is not made. The RTL is frozen
+(specification, "RTL freeze"): P = 32, core 270.918 x 180.630 um, die
+275.238 x 184.950 um. The last full run is `make signoff SIGNOFF_FLAGS=--record`
+from a clean checkout of commit `aa2710d` ([closure pass](runs/closure-pass.rst)):
+synthesis to GDS in eight threads, detailed route with 0 violations, and the
+sign-off in both modes at SS, TT and FF. It ended `SIGNOFF FAIL`: setup misses
+by 1.7 ps on two endpoints at SS, 44 data pins exceed 90 ps of slew at SS (9 at
+TT), and three scan outputs lack a port buffer; `ir` and `clocks` passed every
+item (1.53% drop, clock pin slew 44.9 ps at TT) and failed only on pending rows,
+now removed. Of the own checks, the clock report (insertion 368.2 ps, skew
+92.5 ps, 104 clock-net pins over 45 ps at SS) and the clock wire by layer
+(32.6 um of trunk below M6) fail. Each miss stands in `signoff/pending`.
 
 ## Targets and results
 
+Figures from the clean-checkout run of `aa2710d` unless the row names another.
+
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, with OCV, aging and uncertainty | 909 ps | setup +9.4 ps (sign-off, func, SS); +143.1 at TT, +195.2 at FF | [routed pass](runs/routed-pass.rst), dda8eb5 |
-| Hold at FF | 0 ps | +7.5 ps in func; in shift, removal -20.1 ps and hold -1.0 ps on the APB reset input (missed, in `signoff/pending`) | routed pass |
-| Iteration time, N = 512, P = 32 | 324 cycles | 269 cycles (`bench_iteration_cycles`) | `signoff --only bench`, b45b3d1 |
-| Size, buffers and ties aside | about 50,000 (check: 150,000) | 43,475 cells | [first synthesis](runs/first-synthesis.rst), b45b3d1 |
-| Starting utilization, synthesized cells and macros over the core | 48% | 47.99% (`make utilization`); 49.7% at the floorplan with the scan flops, 56% after global route | second pass |
-| Outline | 3:2, long side east-west | core 270.918 x 180.630 um (48,935.9 um2), die 275.238 x 184.950 um (50,905.3 um2) | first synthesis |
-| Global-route overflow | none | 0 | routed pass |
-| Detailed-route violations | none | 0 (router and sign-off routing check) | routed pass |
-| Scan shift through every chain | 9 chains, pattern after exactly each length | 8 x 1,301 or 1,302 flops on `core_clk` and 90 on `apb_pclk`, 0 wrong bits | `make scan-shift` on the routed database, routed pass |
-| Crossings, structure, equivalence, RTL comparison, gate-level bench | sign-off checks | pass | routed pass |
-| SLVT share | 35% of cells | 6.7% | `make vt-share`, routed pass |
-| Clock insertion and skew at SS with aging | 350 ps, 80 ps | 338.9 ps, 66.6 ps (extracted) | `make clock-report`, routed pass |
-| Clock trunks on M6 and M7 only | no trunk below M6 | 46.8 um below M6 outside pin access on 43 trunk nets, against 8,737 um on M6 and M7 (missed, in `signoff/pending`) | `make clock-layers`, routed pass |
-| Maximum transition at SS | 90 ps data, 60 ps clock pins at TT | 41 data pins over at SS (136.7 ps worst), 11 clock pins over at TT (81.1 ps) (missed, in `signoff/pending`) | routed pass |
-| Static IR drop | 2% per rail | 2.47% VDD, 2.50% VSS (missed, in `signoff/pending`) | routed pass |
-| Bench coverage | 90% lines and branches | 100% lines, 99.7% branches (in CI) | `signoff --only coverage`, b45b3d1 |
-| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | `signoff --only mutants`, b45b3d1 |
+| Core clock at SS, 0.63 V, 100 C, with OCV, aging and uncertainty | 909 ps | setup -1.7 ps on 2 of 22,815 endpoints (func, SS; missed, in `signoff/pending`); +118.6 ps at TT, +173.7 at FF | [closure pass](runs/closure-pass.rst), aa2710d |
+| Hold at FF | 0 ps | +13.2 ps in func, +11.4 ps in shift; reset removal passes in both modes | closure pass |
+| Iteration time, N = 512, P = 32 | 324 cycles | 269 cycles (`bench_iteration_cycles`) | closure pass |
+| Size, buffers and ties aside | about 50,000 (check: 150,000) | 43,463 logic cells, 46,381 after synthesis, 68,977 placed after the flow | closure pass |
+| Starting utilization, synthesized cells and macros over the core | 48% | 47.99% (`make utilization`); 49.7% at the floorplan with the scan flops, 55.4% routed | closure pass |
+| Outline | 3:2, long side east-west | core 270.918 x 180.630 um (48,935.9 um2), die 275.238 x 184.950 um (50,905.3 um2) | closure pass |
+| Global-route overflow | none | 0 | closure pass |
+| Detailed-route violations | none | 0 (router; sign-off drc and routing pass) | closure pass |
+| Scan shift through every chain | 9 chains, pattern after exactly each length | 8 x 1,301 or 1,302 flops on `core_clk` and 90 on `apb_pclk`, 0 wrong bits | `make scan-shift` on the routed database, closure pass |
+| Crossings, structure, equivalence, RTL comparison, gate-level bench, LVS | sign-off checks | pass | closure pass |
+| SLVT share | 35% of cells | 7.0% | `make vt-share`, closure pass |
+| Clock insertion and skew at SS with aging | 350 ps, 80 ps | 368.2 ps, 92.5 ps (extracted; missed, in `signoff/pending`) | `make clock-report`, closure pass |
+| Clock slew | 45 ps on clock nets at SS, at register clock pins at TT | TT register pins 44.9 ps (sign-off `clocks`); SS clock nets 104 pins over, 87.7 ps (missed, in `signoff/pending`) | closure pass |
+| Clock trunks on M6 and M7 only | no trunk below M6 outside pin access | 32.6 um on 29 trunk nets, against 8,695 um on M6 and M7 (missed, in `signoff/pending`) | `make clock-layers`, closure pass |
+| Maximum transition, data | 90 ps | 44 pins over at SS (114.1 ps), 9 at TT (92.2 ps) (missed, in `signoff/pending`) | closure pass |
+| Static IR drop | 2% per rail | 1.53% VDD, 1.46% VSS | closure pass |
+| Power of the workload at TT | none set | 98.4 mW, 74.2 mW of it in the macros (estimate: typical-only SRAM model) | closure pass |
+| Bench coverage | 90% lines and branches | 100% lines, 99.65% branches | closure pass |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 control | closure pass |
 
 ## Using the repository
 
@@ -62,9 +69,12 @@ cores.
 | `make check` | floorplan and scan targets on the placed design |
 | `make early` | `signoff run --early` on the placed design |
 | `make cases` | regenerate the bench vectors from the reference model |
-| `make layout` | every flow stage to GDS under `build/flow` (eight threads; each stage keyed on its inputs) |
-| `make signoff` | `make layout`, then `signoff run signoff/polar_decoder.toml` in both modes and the own checks on the routed database; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
-| `make own-checks` | the project's own checks: scan shift, clock report, clock layers, SLVT share, utilization (see `scripts/README.rst`) |
+| `make layout` | every flow stage to GDS under `build/flow`, ending with the ECO stage on the routed database (`build/flow/results/asap7/polar_decoder/eco`; eight threads; each stage keyed on its inputs) |
+| `make signoff` | `make layout`, then `signoff run signoff/polar_decoder.toml` in both modes, the own checks on the routed database and the views; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make views` | hand-off views of the routed block under `build/views`: GDS, abstract LEF, netlists, SPEF, SDC per mode, timing models at SS, TT and FF (one session a corner), then `make check-views` |
+| `make check-views` | reads the abstract and the models into OpenROAD as a macro and compares port arcs with the block's own timing (2%); `make check-views-case` must fail on a skewed arc |
+| `make clock-layers` | clock wire by layer, trunk apart from leaf, under `build/` |
+| `make own-checks` | the project's own checks: scan shift, four-state run, clock report, clock layers, SLVT share, utilization (see `scripts/README.rst`) |
 
 `build/` may be a link to a cache folder. Every stage is keyed on the content
 of its inputs.
@@ -78,7 +88,7 @@ is ASAP7 as installed with the flow.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | Python reference model and its tests |
 | `tb/`, `tests/` | top-level testbench, model-generated cases, four-state run |
@@ -89,30 +99,28 @@ is ASAP7 as installed with the flow.
 
 ## Open
 
-Misses stand in `signoff/pending` with their figures.
+Misses stand in `signoff/pending` with their figures and causes; the [closure
+pass](runs/closure-pass.rst) gives each one.
 
-- Scan shift: removal at the APB reset synchronizer (-25.2 ps at SS) and hold
-  into `apb_reset_sync.delayed` (-1.0 ps at FF). The functional constraints
-  drop the resets' hold, so the flow never repaired these paths.
-- The routed-database ECO (`make -f flow/Makefile eco`, see [its
-  record](runs/eco.rst)) mends the reset paths and both slew misses before
-  routing, but its detailed route stops on a flop pin without an access point
-  (`DRT-1231`) in every try, so it is not yet part of `make layout`.
-- Slew: 41 data pins over 90 ps at SS and 11 register clock pins over 60 ps at
-  TT, on nets that the routed wire made longer than the global route's.
-- Static IR drop of 2.5% against 2%. The straps below M8 are too narrow and
-  far apart, and the grid is redone at the floorplan in the next pass.
-- Clock trunks: 46.8 um of trunk wire below M6 outside the 2 um pin-access
-  window, on 43 nets.
-- `make signoff` has run through on cached stages to placement, not yet from a
-  clean checkout. Sign-off's drc ran on its default sample of 107 of the
-  die's 532 windows.
-- The global router sits 29 iterations on one routing cell beside
-  `core.right_side.group[4].permute_gate` (usage 200 against 20 on one trunk
-  net) before it drops the trunk rule on that net; the cause is not known.
-- Clock insertion is 338.9 ps against 350 ps on the routed database. A trial
-  with copied clock gates and our own branch balancing reached 339.8 ps in the
-  tree step's estimate, against 375.4 ps (clock trunk trial record); no routed
-  pass has used it.
-- Five mutants survive the bench. None changes what the interface constrains at
-  the ports; the specification, section "Verification", gives each one.
+- Setup -1.7 ps and data slew at SS and TT: the flow repairs both with
+  global-route parasitics. The ECO stage (`flow/eco.tcl`) repairs them with
+  the extracted parasitics and is now the last stage of `make layout`; no full
+  run from a clean checkout has gone through it yet (see the closure pass for
+  its run on the routed database of `aa2710d`).
+- Port buffers on three scan outputs: the stitch now buffers every scan port
+  (commit `a8fb373`); no full run has read it yet.
+- Clock insertion 368.2 ps and skew 92.5 ps against 350 and 80 ps: the sibling
+  clock split (commit `a164999`) cuts the tree step's latest arrival by
+  17.7 ps, not enough on its own.
+- Clock-net slew at SS: 104 pins over 45 ps, mostly leaf-buffer inputs on
+  long trunk nets.
+- Clock trunks: 32.6 um of trunk wire below M6 outside the 2 um pin-access
+  window, on 29 nets.
+- Hold cells: 9,449 on the routed database, most on scan hops inside one clock
+  leaf that need none at sign-off ([hold buffers](runs/hold-buffers.rst)); the
+  fix (a smaller hold margin in the tree step, the rest by the ECO stage) is
+  not yet run.
+- Sign-off's drc ran on its default sample of 107 of the die's 532 windows.
+- Two mutants survive the bench: both are clock-gate faults inside the design
+  that no port shows, and the bench may not reach inside the design
+  (specification, section "Verification").
