@@ -101,3 +101,13 @@ standard-cell area without the macros. Figures marked "flow view" are the flow's
      - n/a
      - not finished
      - n/a
+   * - `closure-pass <closure-pass.rst>`_
+     - aa2710d, clean checkout
+     - ``make signoff``: GDS, full sign-off (``SIGNOFF FAIL``: slack,
+       electrical; ir and clocks fail only on their pending rows)
+     - -1.7
+     - -2.0
+     - +11.4 (shift, FF; func +13.2)
+     - 0
+     - 0 (router), drc pass
+     - 10,246

@@ -57,8 +57,15 @@ It installs what it needs, runs the reference-model tests, the four-state
 Icarus run, `signoff run signoff/polar_decoder.toml --only
 lock,design,bench,coverage,mutants`, the flow
 through global placement, the floorplan and scan check, and `signoff run
---early` on the placed database in both modes. It takes about 30 minutes on 15
-cores.
+--early` on the placed database in both modes. It took 27 minutes on 15 cores
+from a clean clone of commit `a8fb373`. The flow sets the time: synthesis 2
+minutes, floorplan 2.5, global placement 10, placement repair 3.3, detailed
+placement 3.3, then the placed report, the floorplan check and the early
+sign-off about 5. The function checks (model, four-state run, bench, coverage
+and mutants, about 4 minutes) run beside it, so they add nothing. The global
+placement is timing-driven, and its resizer runs at several of its overflow
+steps (two full repair tables in its log); how much of the 10 minutes that
+takes was not measured.
 
 | Target | What it does |
 |---|---|
