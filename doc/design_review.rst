@@ -8,6 +8,11 @@ boundaries and corners, the clock and power plans, and the design's own
 hazards), recomputed its budgets, and kept only faults that a failing case
 shows. The plan was fixed before the specification was written. Findings R1 to
 R12 come from that review, and S1 to S3 from a second review of the same kind.
+G1 to G4, C1 to C3 and P1 come from a review of three later changes to the
+architecture (the power grid, the clock split and the scan port buffers),
+made with the files and read-only queries on the databases of the closure
+pass. For the grid that review came after its first run, the closure pass;
+the other two changes have had no full run yet.
 
 A row's state became covered when its test or run passed, in the runs recorded
 under ``runs/`` and the bench of the same commit. Sections named below
@@ -185,3 +190,77 @@ are those of "Polar decoder specification" unless the interface document,
        acknowledge low ("Clocks, resets and crossings").
      - ``test=crossing``
      - covered
+   * - G1
+     - The grid script keeps no M5 strap out of the pin channels. The core's
+       0.216 um VDD straps run the full height of channels 0, 1 and 2 (x about
+       25.2, 68.4 and 111.6 um), and channel 0 also carries a VSS strap, so it
+       loses about 12 of its 208 M5 tracks, against about 8 with the old
+       straps.
+     - medium
+     - The specification now states the cost ("Power grid and IR drop").
+       Trimming the straps above the macro keep-out inside the channels is not
+       done.
+     - congestion over the channels at the next global route
+     - open
+   * - G2
+     - By the specification's own formula, M6 and not M5 is now the largest
+       strap term (about 2.2 mV at 2.6 uA/um2 against 0.9 mV).
+     - low
+     - Text corrected ("Power grid and IR drop").
+     - none needed
+     - covered
+   * - G3
+     - The measured drop, 1.53%, is 0.26 points over the prediction of 1.27%.
+       The worst point, ``clkbuf_1_0_0_core_clk``, lies at the middle of an
+       M5 by M6 mesh cell whose 10.8 by 10.8 um window holds 11 BUFx16f clock
+       buffers and 2 clock gates, a hot spot that a region's mean current does
+       not show. The prediction was solved on an older tree.
+     - medium
+     - None yet. Drop is judged on each new tree, and root buffers under a
+       strap crossing or local straps there are the fix if margin runs out.
+     - sign-off ``ir`` check of each full run
+     - run: 1.53% VDD and 1.46% VSS (closure pass), under 2%
+   * - G4
+     - The M2 to M5 via stacks are 0.208 um wide on M3 and block about 6 M3
+       tracks a strap, against about 4.
+     - low
+     - Cost stated in the specification.
+     - M3 use at the next global route
+     - open
+   * - C1
+     - A split register's new buffer hangs on the trunk net that feeds its
+       leaf buffer, at the register's centre. On the closure pass's placement
+       this stretches ``clknet_2_3_0_loader.lower_clock`` from 25.2 to 84.4 um
+       and ``clknet_1_0_0_core_clk_regs`` from 129.4 to 179.8 um, on the nets
+       that hold most of the clock pins over 45 ps at SS.
+     - high
+     - None yet. A tree-step trial that reports SS slew on every pin of the
+       changed trunk nets must come before a full run, with a fall back to a
+       child buffer where the trunk would grow by more than about 20 um.
+     - tree-step trial, then the clock report of a full run
+     - open
+   * - C2
+     - The scan chains are re-stitched by clock arrival before the split, so a
+       moved register, which then clocks earlier than its old leaf-mates, can
+       sit on a scan hop that the hold window no longer bounds.
+     - medium
+     - None yet. Split before the re-stitch, or re-stitch again after it.
+     - hold in shift at FF on hops across a split buffer
+     - open
+   * - C3
+     - The tree step with the sibling split still reads 377.0 ps latest arrival
+       and 118.3 ps skew, over 350 and 80 ps.
+     - medium
+     - Listed in ``signoff/pending``.
+     - clock report of the next full run
+     - open
+   * - P1
+     - Scan port buffers: placed at the port and legalized later, supplied by
+       the stitch's own global connect, named once per port, and no port is
+       buffered twice, since the flow buffers ports before global placement
+       and the stitch runs after it. No concrete case showed a fault.
+     - none found
+     - None needed. Shift timing of ``scan_in`` hold and ``scan_out`` setup with
+       the buffers is not yet measured.
+     - sign-off ``slack`` and ``electrical`` in shift of the next full run
+     - open

@@ -808,8 +808,10 @@ nearest M6 crossing. The M5 strap gathers a band as wide as its pitch
    V = J x p5 x (Rs / w) x p6^2 / 8
 
 for a current density J and an M5 sheet resistance Rs = 0.463 ohm a square.
-The rails themselves add less than 0.5 mV, and M6 to M9 together about the
-same again as M5.
+The rails themselves add less than 0.5 mV. With the new M5 strap, M6 is the
+largest term by the same formula (about 2.2 mV at 2.6 uA/um2, M7 1.3 mV, M8
+and M9 together 0.6 mV), so the next step, if margin is needed, is the M7
+pitch.
 
 .. list-table:: Drop along an M5 strap
    :header-rows: 1
@@ -832,8 +834,11 @@ same again as M5.
 
 Halving p6 takes a quarter of the drop and the wider strap a little under a
 half more. The extra M6 straps take 7% of the M6 tracks (3.5% before), and
-the M5 straps 5% of the M5 tracks (3% before), outside the pin channels,
-where the M5 bus tracks stay free.
+the M5 straps 5% of the M5 tracks (3% before). The grid script does not
+keep the core's M5 straps out of the pin channels: they cross channels 0, 1
+and 2 at their full height, and take about 12 of the 208 M5 tracks of
+channel 0 (about 8 before). The M2 to M5 via stacks, now 0.208 um wide on M3,
+block about 6 M3 tracks a strap in the logic (about 4 before).
 
 Before the change, each candidate grid was drawn on the routed pass's
 database and solved with its workload power and the sign-off's sheet
