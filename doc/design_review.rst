@@ -238,7 +238,11 @@ are those of "Polar decoder specification" unless the interface document,
        changed trunk nets must come before a full run, with a fall back to a
        child buffer where the trunk would grow by more than about 20 um.
      - tree-step trial, then the clock report of a full run
-     - open
+     - run on the tree step only, and the finding holds: the project's clock
+       report on the closure pass's placement reads the worst clock-net slew
+       at SS 112.1 ps with the sibling split against 106.0 ps with the child
+       split, both at ``clkbuf_leaf_0_core_clk_regs/A``, and 94 pins over
+       45 ps against 93 (placement estimate); open
    * - C2
      - The scan chains are re-stitched by clock arrival before the split, so a
        moved register, which then clocks earlier than its old leaf-mates, can
@@ -248,8 +252,10 @@ are those of "Polar decoder specification" unless the interface document,
      - hold in shift at FF on hops across a split buffer
      - open
    * - C3
-     - The tree step with the sibling split still reads 377.0 ps latest arrival
-       and 118.3 ps skew, over 350 and 80 ps.
+     - The tree step with the sibling split still reads 377.0 ps latest
+       arrival, over 350 ps (394.7 ps with the child split). The project's
+       clock report on the same tree-step databases reads 65.9 ps skew with the
+       sibling split and 85.3 ps with the child split.
      - medium
      - Listed in ``signoff/pending``.
      - clock report of the next full run

@@ -6,8 +6,8 @@ set base [file join [file dirname $::env(RESULTS_DIR)] base]
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $base/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use $::env(BACKEND_DONT_USE)
-unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
 
 # The final report's extraction, read for each corner. Extracting in this session would drop
 # the router's patches from the database, and the router then met 1.5 million markers where
@@ -49,6 +49,11 @@ global_route -start_incremental
 # Buffer removal stays off: it took the scan output ports' buffers in the flow's repairs.
 repair_design -slew_margin 5 -cap_margin 5 -verbose
 repair_timing -setup -setup_margin 3 -skip_buffer_removal -verbose
+
+# The delay cells serve hold only. With the platform's don't-use list left out, a first
+# version of this stage let repair_design string HB1xp67 cells into long nets (147 ps slew,
+# setup -59.4 ps after the route).
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 3 -skip_buffer_removal -verbose
 
 # Removal at the reset synchronizers gets 10 ps at every corner, one delay cell at a time

@@ -165,4 +165,36 @@ Trunk wire below M6
    0.1 to 4.9 um each, where the router reaches a leaf buffer's pin through
    blocked M6 tracks.
 
+ECO stage on this run's routed database
+---------------------------------------
+
+The ECO stage (``flow/eco.tcl`` of commit ``a8fb373``) ran on its own on this
+run's ``6_final.odb`` with the final report's SPEF, at four threads, followed
+by the eco variant's final report and GDS. It repaired with the extracted
+parasitics and margins of 5% on slew and 3 ps on setup and hold:
+
+::
+
+   worst slack max -1.7 / tns max -2.0 / worst slack min 8.1      (before)
+   [INFO RSZ-0034] Found 23 slew violations.
+   [INFO RSZ-0038] Inserted 23 buffers in 23 nets.
+   [INFO RSZ-0051] Resized 28 instances: 3 up, 0 up match, 0 down, 25 VT
+   core reset delay stage 1: removal slack 39.7 ps
+   [INFO FLW-0962] eco: 47 cells changed, 83 nets rerouted
+
+Detailed route of the 83 nets took 70 minutes (most of it in the router's
+pin access and set-up for the whole block), converged to 0 violations in five
+iterations, and stopped on no pin (``DRT-1231`` did not occur, so the retry
+loop was not exercised). Wire length went from 758,904 to 758,633 um.
+
+The result was worse. The eco variant's final report read setup -59.4 ps (TNS
+-193.9 ps) and 60 slew violations, worst 226 ps. The worst path passes
+``wire44106``, an ``HB1xp67_ASAP7_75t_SL`` delay cell that repair_design used
+as a wire buffer (146.8 ps at its output). The stage had applied only the
+back end's own don't-use list and not the platform's, which bars the ``xp``
+delay cells, and a new net has no parasitics until it is routed
+(``EST-0027``), so the weak cell looked adequate before the route. The stage
+now applies both lists and frees the ``HB*xp67`` cells for the hold repair
+only.
+
 
