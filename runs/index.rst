@@ -111,3 +111,13 @@ standard-cell area without the macros. Figures marked "flow view" are the flow's
      - 0
      - 0 (router), drc pass
      - 10,246
+   * - `closure-pass <closure-pass.rst>`_, ECO stage
+     - a8fb373 on the routed database of aa2710d
+     - ECO repair, detailed route of 83 nets (0 violations), final report and
+       GDS; sign-off not run
+     - -59.4 (flow view, final report)
+     - -193.9
+     - +10.7
+     - n/a
+     - 0 (router)
+     - n/a

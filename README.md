@@ -112,8 +112,10 @@ pass](runs/closure-pass.rst) gives each one.
 - Setup -1.7 ps and data slew at SS and TT: the flow repairs both with
   global-route parasitics. The ECO stage (`flow/eco.tcl`) repairs them with
   the extracted parasitics and is now the last stage of `make layout`; no full
-  run from a clean checkout has gone through it yet (see the closure pass for
-  its run on the routed database of `aa2710d`).
+  run from a clean checkout has gone through it yet. Its first run on the
+  routed database of `aa2710d` routed 83 nets clean in 70 minutes but used a
+  weak delay cell as a wire buffer and ended at setup -59.4 ps; the stage now
+  keeps the platform's don't-use list (closure pass record).
 - Port buffers on three scan outputs: the stitch now buffers every scan port
   (commit `a8fb373`); no full run has read it yet.
 - Clock insertion 368.2 ps and skew 92.5 ps against 350 and 80 ps: the sibling
