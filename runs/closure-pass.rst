@@ -198,3 +198,18 @@ now applies both lists and frees the ``HB*xp67`` cells for the hold repair
 only.
 
 
+The corrected stage ran again on the same database at eight threads. Its
+repair changed 30 cells (23 slew buffers, 6 resized, one reset delay cell;
+setup +3.9 ps before the route) and rerouted 55 nets. Its detailed route had
+not ended when the session closed, so it has no result.
+
+Views of this run's routed database
+-----------------------------------
+
+``make views`` (commit ``a8fb373``, with ``VIEWS_SOURCE`` set to the base
+variant, since the ECO had not given a usable database) wrote the GDS,
+abstract, netlists, SPEF, SDC per mode and the timing models at SS, TT and FF,
+one session a corner, and its check read the abstract and models into
+OpenROAD as a macro and compared every port arc with the block's own timing:
+``check_views: PASS (0 arcs off, 0 other failures)``. The check's failing case
+on a skewed arc was not run again here.

@@ -129,6 +129,9 @@ pass](runs/closure-pass.rst) gives each one.
   leaf that need none at sign-off ([hold buffers](runs/hold-buffers.rst)); the
   fix (a smaller hold margin in the tree step, the rest by the ECO stage) is
   not yet run.
+- Views: `make views` on the routed database of `aa2710d` passed its check
+  (every port arc within 2%); no release views exist, since there is no
+  release.
 - Sign-off's drc ran on its default sample of 107 of the die's 532 windows.
 - Two mutants survive the bench: both are clock-gate faults inside the design
   that no port shows, and the bench may not reach inside the design
