@@ -166,7 +166,8 @@ cts: $(RESULTS)/4_cts.odb
 
 $(KEYS)/cts.key: $(RESULTS)/3_place.odb FORCE
 	@cd $(ROOT) && $(KEY) $@ $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(BACKEND_CONFIG) constraints/func.sdc \
-		flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_split.tcl flow/macro_clock.tcl flow/scan_restitch.tcl \
+		flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_split.tcl flow/clock_trunk.tcl flow/macro_clock.tcl \
+		flow/scan_restitch.tcl \
 		flow/stage_report.tcl --
 
 $(RESULTS)/4_cts.odb: $(KEYS)/cts.key

@@ -21,9 +21,17 @@ export MACRO_CLOCK_STAGE_BUFFER = BUFx4_ASAP7_75t_SL
 export MACRO_CLOCK_EARLY_PS = 10
 export MACRO_CLOCK_MAX_STAGES = 6
 export SCAN_RESTITCH_WINDOW_PS = 10
+# Clock gates of more than 64 registers are copied (flow/clock_trunk.tcl); after the tree step,
+# branches that end more than 30 ps before the latest get up to three BUFx12f stages, one for
+# each group of early branches within 30 um. Trials on the tree step: runs/clock-split-trial.rst.
+export CLOCK_GATE_SINKS = 64
+export CLOCK_TRUNK_WINDOW_PS = 30
+export CLOCK_TRUNK_MAX_STAGES = 3
+export CLOCK_TRUNK_STAGE_BUFFER = BUFx12f_ASAP7_75t_SL
+export CLOCK_TRUNK_STAGE_DIAMETER = 30
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
 	-sink_clustering_size 30 -sink_clustering_max_diameter 60 \
-	-macro_clustering_size 10 -macro_clustering_max_diameter 50 \
+	-macro_clustering_size 6 -macro_clustering_max_diameter 40 \
 	-buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
 	-root_buf BUFx16f_ASAP7_75t_SL
 

@@ -1,6 +1,7 @@
-# Clock gate copies and branch balancing for the core_clk tree. cts_prepare.tcl would source
-# this file and call ::split_clock_gates once the macro clock pins are off the net, and
-# cts_finish.tcl would call ::balance_clock_trunk before ::balance_macro_clocks.
+# Clock gate copies and branch balancing for the core_clk tree. cts_prepare.tcl sources this
+# file and calls ::split_clock_gates once the macro clock pins are off the net, and
+# cts_finish.tcl calls ::balance_clock_trunk before the clock split and ::balance_macro_clocks.
+# ::balance_clock_trunk uses ::location_groups of flow/clock_split.tcl.
 
 # A gate whose registers spread across the band needs four buffer levels below it, about 130 ps,
 # and the tree step pads every other gate to match. Each gate of more than CLOCK_GATE_SINKS
@@ -185,10 +186,12 @@ proc ::clock_branch_arrivals {branches} {
 
 # Each clock gate is a branch of the tree, and so is each leaf buffer of the free registers. A
 # branch that ends more than CLOCK_TRUNK_WINDOW_PS before the latest moves onto a stage
-# buffer behind its net, shared by the early branches of that net, at most
+# buffer behind its net, shared by the early branches of that net that lie within
+# CLOCK_TRUNK_STAGE_DIAMETER um of each other, at most
 # CLOCK_TRUNK_MAX_STAGES times. Run with propagated clocks and parasitics.
 proc ::balance_clock_trunk {} {
     set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
     set window $::env(CLOCK_TRUNK_WINDOW_PS)
 
     # Even with the nets listed, the tree step pads the free registers against its own estimate
@@ -235,7 +238,14 @@ proc ::balance_clock_trunk {} {
         if {![dict size $early]} {
             break
         }
+        set early_groups {}
         dict for {net_name iterms} $early {
+            set items [lmap iterm $iterms {concat [[$iterm getInst] getLocation] [list $iterm]}]
+            foreach group [::location_groups $items [expr {round($::env(CLOCK_TRUNK_STAGE_DIAMETER) * $units)}]] {
+                lappend early_groups $net_name [lmap item $group {lindex $item 2}]
+            }
+        }
+        foreach {net_name iterms} $early_groups {
             set sum_x 0
             set sum_y 0
             foreach iterm $iterms {

@@ -1,12 +1,33 @@
 # After the clock tree, run as POST_CTS_TCL: macro clocks, port budgets, timing repair
 
 source $::env(PROJECT_ROOT)/flow/macro_clock.tcl
+source $::env(PROJECT_ROOT)/flow/clock_split.tcl
+source $::env(PROJECT_ROOT)/flow/clock_trunk.tcl
 
 # Port budgets count from the mean clock arrival, so the constraints are read again
 # on the built tree before timing repair.
 estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
+
+# The placement repair buffers the clock ports' long nets with a buffer part way to the root,
+# and the port's driving cell (constraints/func.sdc) then drives that wire: 65 ps at SS on
+# core_clk. That repeater moves to the port, with a second one half way where it would
+# drive more than 70 um (flow/clock_split.tcl).
+::move_clock_port_buffers {core_clk apb_pclk}
+estimate_parasitics -placement
+
+# Branches of the core_clk tree balanced by stage buffers (flow/clock_trunk.tcl)
+::balance_clock_trunk
+
+# Clock pin slew: the limits hold register clock pins to 45 ps at TT and the specification
+# clock nets to 45 ps at SS. Pins still over 40 ps at SS here, with placement parasitics, move
+# to a leaf buffer of their own at their centre, since the routed leaf wires come out longer.
+# The split comes ahead of the macro clock balancing and the scan re-stitch, which read the
+# arrivals that it changes.
+::split_slow_clock_pins 40 BUFx8_ASAP7_75t_SL cts_clock_split
+detailed_placement
+estimate_parasitics -placement
 
 # Macro clock chains matched to the registers' mean arrival on the built tree
 ::balance_macro_clocks
@@ -16,15 +37,6 @@ source $::env(FLOW_SDC)
 source $::env(PROJECT_ROOT)/flow/scan_restitch.tcl
 ::restitch_scan_chains
 estimate_parasitics -placement
-
-# Clock pin slew: the limits hold register clock pins to 45 ps at TT and the specification
-# clock nets to 45 ps at SS. Pins still over 40 ps at SS here, with placement parasitics, move
-# to a leaf buffer of their own at their centre, since the routed leaf wires come out longer.
-source $::env(PROJECT_ROOT)/flow/clock_split.tcl
-if {[::split_slow_clock_pins 40 BUFx8_ASAP7_75t_SL cts_clock_split] > 0} {
-    detailed_placement
-    estimate_parasitics -placement
-}
 
 # With the test controls free, the crossing bound of 909 ps to the APB flops, counted from
 # the reference register's arrival, takes the place of their ten-period multicycle, and no

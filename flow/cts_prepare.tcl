@@ -29,3 +29,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 utl::info FLW 931 "clock tree: [llength $::macro_clock_nets] macro clock pins held off the tree"
+
+# Clock gates of more than CLOCK_GATE_SINKS registers are copied, and the tree step gets the
+# gated nets as clock nets of their own (flow/clock_trunk.tcl)
+source $::env(PROJECT_ROOT)/flow/clock_trunk.tcl
+::split_clock_gates
