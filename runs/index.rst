@@ -121,3 +121,12 @@ standard-cell area without the macros. Figures marked "flow view" are the flow's
      - n/a
      - 0 (router)
      - n/a
+   * - `clock-split-trial <clock-split-trial.rst>`_
+     - 3f20d98 placement, scripts of 3561002 (tree only, with repair)
+     - clock tree, eight trials
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
