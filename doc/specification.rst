@@ -603,7 +603,7 @@ Structure
 ~~~~~~~~~
 
 ``core_clk`` enters at the southwest corner. A buffered trunk on M6 and M7,
-under a non-default rule of double width and spacing, runs from there to the
+under a non-default rule of double spacing, runs from there to the
 middle of the band and fans out to branch buffers, then to clock gates and leaf
 buffers near the registers. The macro clock pins lie along the south edge of the
 row, beside the channel-mouth registers, and join the register tree there rather
@@ -617,6 +617,37 @@ them from that list.
 
 ``apb_pclk`` enters on the south edge among the APB pins and feeds a small tree
 in the APB logic, held to the same limits.
+
+Building and balancing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The flow builds the tree in these steps, in this order:
+
+1. A clock gate of more than 64 registers is copied, and its registers are
+   shared out among the copies in order along the longer side of their box, so
+   that no gate drives registers across the band. Each copy is the same cell
+   on the same enable and test enable.
+2. The tree step builds from the port, with every gated net named as a clock
+   net of its own, so that it balances no gate against another. Gates are
+   clustered six at most within 40 um.
+3. The port's repeater, which the tree step's clock-net repair leaves part way
+   to the root, moves to the port, with a second one half way where it would
+   drive more than 70 um, so that the port's driving cell drives no long wire.
+4. Each clock gate and each leaf buffer of free registers is a branch. The
+   tree step's own delay buffers are taken out, and a branch that ends more
+   than 30 ps before the latest one moves onto a ``BUFx12f`` stage shared
+   with the early branches of its net within 30 um, up to six times.
+5. Register clock pins (not those of the clock gates) over 40 ps at SS in the
+   placement estimate move to a ``BUFx8`` of their own, one for each group of
+   them within 30 um. The buffer
+   is the leaf buffer's sibling on its parent net where the group's centre
+   lies within 10 um of the box of that net's pins, so that the registers keep
+   their depth; else it hangs below the leaf buffer.
+6. The macro clock pins join the tree beside their nearest clock gate, on a
+   chain of buffers that grows until the pin's arrival is no more than 10 ps
+   ahead of the registers' mean arrival.
+7. The scan chains are re-stitched by clock arrival, after every step that
+   changes an arrival.
 
 Insertion estimate
 ~~~~~~~~~~~~~~~~~~

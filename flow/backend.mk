@@ -22,11 +22,11 @@ export MACRO_CLOCK_EARLY_PS = 10
 export MACRO_CLOCK_MAX_STAGES = 6
 export SCAN_RESTITCH_WINDOW_PS = 10
 # Clock gates of more than 64 registers are copied (flow/clock_trunk.tcl); after the tree step,
-# branches that end more than 30 ps before the latest get up to three BUFx12f stages, one for
+# branches that end more than 30 ps before the latest get up to six BUFx12f stages, one for
 # each group of early branches within 30 um. Trials on the tree step: runs/clock-split-trial.rst.
 export CLOCK_GATE_SINKS = 64
 export CLOCK_TRUNK_WINDOW_PS = 30
-export CLOCK_TRUNK_MAX_STAGES = 3
+export CLOCK_TRUNK_MAX_STAGES = 6
 export CLOCK_TRUNK_STAGE_BUFFER = BUFx12f_ASAP7_75t_SL
 export CLOCK_TRUNK_STAGE_DIAMETER = 30
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \

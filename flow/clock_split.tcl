@@ -35,6 +35,9 @@ proc ::split_slow_clock_pins {limit buffer prefix {diameter 30} {reach 10}} {
     set master [[ord::get_db] findMaster $buffer]
     set groups [dict create]
     foreach pin [get_pins -hierarchical */CLK] {
+        if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            continue
+        }
         if {[get_property $pin slew_max] > $limit} {
             set iterm [sta::sta_to_db_pin $pin]
             lassign [[$iterm getInst] getLocation] x y
@@ -69,7 +72,6 @@ proc ::split_slow_clock_pins {limit buffer prefix {diameter 30} {reach 10}} {
                 [expr {[tcl::mathfunc::max {*}$pys] + $reach_dbu}]]
         }
         foreach pairs [::location_groups $all_pairs [expr {round($diameter * $units)}]] {
-            set pins [lmap pair $pairs {lindex $pair 2}]
             set iterms [lmap pair $pairs {lindex $pair 3}]
             set sum_x 0
             set sum_y 0
@@ -82,26 +84,24 @@ proc ::split_slow_clock_pins {limit buffer prefix {diameter 30} {reach 10}} {
             set y [expr {$sum_y / [llength $iterms]}]
             set new_name ${prefix}_$index
             set new_net_name ${prefix}_net_$index
+            set source $net
+            set kind "below the leaf net's driver"
             if {$parent ne "" && $x >= [lindex $box 0] && $y >= [lindex $box 1]
                 && $x <= [lindex $box 2] && $y <= [lindex $box 3]} {
-                set cell [odb::dbInst_create $block $master $new_name]
-                $cell setLocation $x $y
-                $cell setPlacementStatus PLACED
-                set new_net [odb::dbNet_create $block $new_net_name]
-                $new_net setSigType CLOCK
-                [$cell findITerm A] connect $parent
-                [$cell findITerm Y] connect $new_net
-                foreach iterm $iterms {
-                    $iterm disconnect
-                    $iterm connect $new_net
-                }
+                set source $parent
                 set kind "beside [$driver getName]"
                 incr siblings
-            } else {
-                insert_buffer -buffer_cell $buffer -net [get_nets $name] -load_pins $pins \
-                    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-                    -buffer_name $new_name -net_name $new_net_name
-                set kind "below the leaf net's driver"
+            }
+            set cell [odb::dbInst_create $block $master $new_name]
+            $cell setLocation $x $y
+            $cell setPlacementStatus PLACED
+            set new_net [odb::dbNet_create $block $new_net_name]
+            $new_net setSigType CLOCK
+            [$cell findITerm A] connect $source
+            [$cell findITerm Y] connect $new_net
+            foreach iterm $iterms {
+                $iterm disconnect
+                $iterm connect $new_net
             }
             utl::info FLW 963 "clock split: $name, [llength $iterms] clock pins over $limit ps onto $new_name, $kind"
             incr index
@@ -128,7 +128,7 @@ proc ::move_clock_port_buffers {ports {max_span 70}} {
             }
         }
         if {[llength $loads] != 1} {
-            utl::info FLW 968 "clock port $port drives [llength $loads] pins, no buffer moved"
+            utl::warn FLW 968 "clock port $port drives [llength $loads] pins, no buffer moved"
             continue
         }
         set inst [[lindex $loads 0] getInst]
@@ -139,7 +139,7 @@ proc ::move_clock_port_buffers {ports {max_span 70}} {
             }
         }
         if {$fanout != 1} {
-            utl::info FLW 968 "clock port $port drives [$inst getName], no repeater, not moved"
+            utl::warn FLW 968 "clock port $port drives [$inst getName], no repeater, not moved"
             continue
         }
         set box [$bterm getBBox]
@@ -169,11 +169,17 @@ proc ::move_clock_port_buffers {ports {max_span 70}} {
         lassign [[[lindex $next 0] getInst] getLocation] next_x next_y
         set span [expr {(abs($next_x - $x) + abs($next_y - $y)) / $units}]
         if {$span > $max_span} {
-            set pin [get_pins -of_objects [get_nets [$out getName]] -filter "direction == input"]
-            insert_buffer -buffer_cell [$master getName] -net [get_nets [$out getName]] -load_pins $pin \
-                -location [list [expr {($x + $next_x) / 2 / $units}] [expr {($y + $next_y) / 2 / $units}]] \
-                -buffer_name ${port}_port_repeater -net_name ${port}_port_repeater_net
-            utl::info FLW 970 [format "clock port %s: repeater half way on %.1f um" $port $span]
+            set repeater [odb::dbInst_create $block $master ${port}_port_repeater]
+            $repeater setLocation [expr {($x + $next_x) / 2}] [expr {($y + $next_y) / 2}]
+            $repeater setPlacementStatus PLACED
+            set repeater_net [odb::dbNet_create $block ${port}_port_repeater_net]
+            $repeater_net setSigType CLOCK
+            [$repeater findITerm A] connect $out
+            [$repeater findITerm Y] connect $repeater_net
+            [lindex $next 0] disconnect
+            [lindex $next 0] connect $repeater_net
+            global_connect
+            utl::info FLW 970 [format "clock port %s: %s half way on %.1f um" $port [$repeater getName] $span]
         }
     }
 }

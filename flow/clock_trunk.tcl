@@ -272,4 +272,11 @@ proc ::balance_clock_trunk {} {
     set ends [lsort -real [dict values $arrivals]]
     utl::info FLW 943 [format "clock trunk: %d stage buffers, branches end from %.1f to %.1f ps" \
         $stages [lindex $ends 0] [lindex $ends end]]
+    set early 0
+    dict for {input latest} $arrivals {
+        incr early [expr {$latest < $target - $window}]
+    }
+    if {$early} {
+        utl::warn FLW 944 "clock trunk: $early branches still end more than $window ps before the latest"
+    }
 }

@@ -1,6 +1,5 @@
 # After the clock tree, run as POST_CTS_TCL: macro clocks, port budgets, timing repair
 
-source $::env(PROJECT_ROOT)/flow/macro_clock.tcl
 source $::env(PROJECT_ROOT)/flow/clock_split.tcl
 source $::env(PROJECT_ROOT)/flow/clock_trunk.tcl
 
@@ -10,7 +9,7 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 
-# The placement repair buffers the clock ports' long nets with a buffer part way to the root,
+# The tree step's clock-net repair buffers the port net with a repeater part way to the root,
 # and the port's driving cell (constraints/func.sdc) then drives that wire: 65 ps at SS on
 # core_clk. That repeater moves to the port, with a second one half way where it would
 # drive more than 70 um (flow/clock_split.tcl).
@@ -29,7 +28,9 @@ estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
 
-# Macro clock chains matched to the registers' mean arrival on the built tree
+# Macro clock pins onto chains beside their nearest clock gate, once no later step rewires the
+# gates' nets, then matched to the registers' mean arrival
+source $::env(PROJECT_ROOT)/flow/macro_clock.tcl
 ::balance_macro_clocks
 
 # Scan chains re-stitched by clock leaf, so that each hop goes to a clock at most
