@@ -12,7 +12,10 @@ G1 to G4, C1 to C3 and P1 come from a review of three later changes to the
 architecture (the power grid, the clock split and the scan port buffers),
 made with the files and read-only queries on the databases of the closure
 pass. For the grid that review came after its first run, the closure pass;
-the other two changes have had no full run yet.
+the other two changes have had no full run yet. C4 to C9 come from a review of
+the clock tree steps of commit ``3561002`` (gate copies, branch balancing,
+grouped split, port repeater), made with the files and read-only queries on
+that commit's tree-step database of the clock split trial.
 
 A row's state became covered when its test or run passed, in the runs recorded
 under ``runs/`` and the bench of the same commit. Sections named below
@@ -234,30 +237,34 @@ are those of "Polar decoder specification" unless the interface document,
        and ``clknet_1_0_0_core_clk_regs`` from 129.4 to 179.8 um, on the nets
        that hold most of the clock pins over 45 ps at SS.
      - high
-     - None yet. A tree-step trial that reports SS slew on every pin of the
-       changed trunk nets must come before a full run, with a fall back to a
-       child buffer where the trunk would grow by more than about 20 um.
+     - A group's buffer is a sibling only where the group's centre lies
+       within 10 um of the box of the parent net's pins, else a child, and a
+       group spans 30 um at most (commit ``3561002``; clock split trial).
      - tree-step trial, then the clock report of a full run
      - run on the tree step only, and the finding holds: the project's clock
        report on the closure pass's placement reads the worst clock-net slew
        at SS 112.1 ps with the sibling split against 106.0 ps with the child
        split, both at ``clkbuf_leaf_0_core_clk_regs/A``, and 94 pins over
-       45 ps against 93 (placement estimate); open
+       45 ps against 93 (placement estimate). With the fix the tree step of
+       commit ``888b0f3`` reads 34 pins over 45 ps, worst 70.0 ps, and no
+       sibling was placed (clock split trial, p4); routed figures open
    * - C2
      - The scan chains are re-stitched by clock arrival before the split, so a
        moved register, which then clocks earlier than its old leaf-mates, can
        sit on a scan hop that the hold window no longer bounds.
      - medium
-     - None yet. Split before the re-stitch, or re-stitch again after it.
+     - The split now comes before the re-stitch (commit ``3561002``); the
+       tree step's log shows the split's lines ahead of the re-stitch's.
      - hold in shift at FF on hops across a split buffer
-     - open
+     - fixed on the tree step; hold in shift of the next full run open
    * - C3
      - The tree step with the sibling split still reads 377.0 ps latest
        arrival, over 350 ps (394.7 ps with the child split). The project's
        clock report on the same tree-step databases reads 65.9 ps skew with the
        sibling split and 85.3 ps with the child split.
      - medium
-     - Listed in ``signoff/pending``.
+     - Gate copies and own branch balancing (clock split trial): the tree step
+       of commit ``888b0f3`` reads 336.0 ps and 42.0 ps skew.
      - clock report of the next full run
      - open
    * - P1
@@ -270,3 +277,64 @@ are those of "Polar decoder specification" unless the interface document,
        the buffers is not yet measured.
      - sign-off ``slack`` and ``electrical`` in shift of the next full run
      - open
+   * - C4
+     - The split took every ``*/CLK`` pin, clock gates' included. In the
+       tree step of ``3561002``, 7 of its 15 buffers drove only gates, six of
+       them siblings on the ``clknet_2_*_0_core_clk`` trunk nets, and the
+       worst pin (``cts_clock_split_14/A``, 78.6 ps) was one of them. Putting
+       the 11 gate pins back in memory took the worst to 70.0 ps and the
+       latest arrival from 341.9 to 333.6 ps.
+     - high
+     - The split takes register clock pins only (commit ``888b0f3``).
+     - clock split trial, p4
+     - fixed on the tree step
+   * - C5
+     - Three balancing stages of 15 to 21 ps each left all 22 leaf buffers of
+       the free registers 53 to 75 ps before the latest branch, which set the
+       75.9 ps skew, and the step said nothing about it.
+     - medium
+     - Up to six stages, and a warning for every branch still outside the
+       window (commit ``888b0f3``).
+     - clock split trial, p4 (skew 42.0 ps)
+     - fixed on the tree step
+   * - C6
+     - The macro clock chains were built when ``flow/macro_clock.tcl`` was
+       sourced, before the port move, the delay buffer removal, the stages
+       and the split, which rewire the gates' nets. Trial p3 stopped on it
+       (``FLW-0939``), and in p2 a chain stood beside a gate that the split
+       had moved.
+     - medium
+     - The chains are built after the split, just before their balancing
+       (commit ``888b0f3``).
+     - clock split trial, p4
+     - fixed on the tree step
+   * - C7
+     - The scan re-stitch keeps each chain's last flop, so the hop into it can
+       come from the earliest leaf. In p2 the hop into
+       ``core.left_even.macro[1].data_register[13]`` had its capture clock
+       58.5 ps after its launch at SS and -18.3 ps of hold at FF after the
+       tree step's repair. 17 of 10,496 hops go to a clock more than 10 ps
+       later.
+     - medium
+     - None yet. Take the last leaf nearest the last unit's arrival, or free
+       the last unit. The hold repair of the tree step and the global route
+       mends such a hop with delay cells meanwhile.
+     - hold in shift at FF of the next full run
+     - open
+   * - C8
+     - The port repeaters come from the tree step's own clock-net repair, not
+       from the placement repair, as the code, the specification and the trial
+       record said, and a skipped move was only an info line.
+     - low
+     - Text corrected, and a skipped move is a warning (commit ``888b0f3``).
+     - the tree step's log
+     - fixed
+   * - C9
+     - ``insert_buffer`` appends a number to the names that it is given, so
+       the split's log named buffers that the database holds under other
+       names.
+     - low
+     - The split and the port repeater create their buffers by name in the
+       database (commit ``888b0f3``).
+     - the tree step's log
+     - fixed

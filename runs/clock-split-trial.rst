@@ -27,8 +27,8 @@ of driver, loads and the box of the loads):
 * The tree step's last trunk level of ``core_clk`` (``clknet_2_*_0_core_clk``
   with the gate copies, ``clknet_1_*_0_core_clk`` without): 5 to 13 leaf
   buffers over 45 to 99 um, 52 to 78 ps.
-* The ``core_clk`` port net: the placement repair left the port's repeater
-  ``wire33076`` 40.9 um from the port, so that the port's driving cell of the
+* The ``core_clk`` port net: the tree step's clock-net repair left the port's
+  repeater ``wire33076`` 40.9 um from the port, so that the port's driving cell of the
   constraints (BUFx2) drives that wire, 65 to 69 ps.
 
 Runs
@@ -91,6 +91,13 @@ Runs
      - stopped
      - 
      - 
+   * - p4
+     - p2 with the split on register clock pins only (p2 also moved 11 clock
+       gate pins, onto siblings on the trunk nets), the macro clock chains
+       built after the split, and up to six balancing stages
+     - 336.0
+     - 42.0
+     - 34, 70.0
 
 ``-sink_clustering_levels 2`` changed nothing: the tree step's branches ended
 at the same 231.9 to 341.2 ps in G and l2, so l2's gain is the grouped split.
@@ -100,26 +107,39 @@ the split, and then stopped in the macro clock balancing (``FLW-0939``: a macro
 chain's input net had moved); it was not pursued, since the extra stage costs
 the insertion limit.
 
-The flow takes p2 (commit ``3561002``). Its tree step reads::
+The flow took p2 first (commit ``3561002``). A review of that commit on p2's
+database found that the split also took clock gate pins (7 of its 15 buffers
+drove only gates, six of them hung on the slow trunk nets, and the worst pin of
+the tree step was one of them), that three balancing stages left the 22 leaf
+buffers of the free registers 53 to 75 ps early, which set the skew, and that
+the macro clock chains were built before the steps that rewire the gates'
+nets. p4 fixes all three (commit ``888b0f3``). Its tree step reads::
 
    [INFO FLW-0941] clock gates: 58 copies, 215 gated nets
    [INFO FLW-0969] clock port core_clk: wire33076 moved 40.9 um to the port
-   [INFO FLW-0970] clock port core_clk: repeater half way on 118.5 um
-   [INFO FLW-0942] clock trunk: 4 delay buffers removed, 240 branches end from 227.4 to 336.8 ps
-   [INFO FLW-0943] clock trunk: 40 stage buffers, branches end from 267.1 to 336.8 ps
-   [INFO FLW-0964] clock split: 15 new leaf buffers, 9 of them siblings of the leaf buffer
+   [INFO FLW-0970] clock port core_clk: core_clk_port_repeater half way on 118.5 um
+   [INFO FLW-0942] clock trunk: 4 delay buffers removed, 240 branches end from 227.4 to 333.6 ps
+   [INFO FLW-0943] clock trunk: 48 stage buffers, branches end from 304.1 to 333.6 ps
+   [INFO FLW-0964] clock split: 8 new leaf buffers, 0 of them siblings of the leaf buffer
 
-   core_clk     10429   2183           341.9             266.0       75.9
+   core_clk     10429   2184           336.0             294.0       42.0
 
 Left open
 ---------
 
-* 42 pins stay over 45 ps in the estimate, 40 of them inputs of leaf and
-  split buffers on the four ``clknet_2_*_0_core_clk`` trunk nets (worst
-  78.6 ps), 2 on one leaf net whose child split buffer stands 77 um away. The
+* 34 pins stay over 45 ps in the estimate (worst 70.0 ps at
+  ``clkbuf_leaf_10_core_clk/A``). In p2, 40 of its 42 were inputs of leaf and
+  split buffers on the four ``clknet_2_*_0_core_clk`` trunk nets, which reach
+  9 to 13 loads over 47 to 99 um; p4's were not broken down per net. The
   trunks route on M6 and M7, whose resistance is 61% to 65% of M5's, so the
   routed figure may be lower; no fix that keeps the latest arrival under
   350 ps was found on the tree step.
+* The re-stitch keeps each chain's last flop, so the hop into it can come
+  from the earliest leaf. In p2 that hop into
+  ``core.left_even.macro[1].data_register[13]`` (``scan_out[2]``) had its
+  capture clock 58.5 ps after its launch at SS and was left at -18.3 ps of
+  hold at FF after the tree step's repair, for the global route's repair to
+  take.
 * The gate copies change the netlist (58 ICGx1 on the original enable and scan
   enable). The sign-off's equivalence, scan and crossings checks of the next
   full run judge them.

@@ -122,8 +122,9 @@ standard-cell area without the macros. Figures marked "flow view" are the flow's
      - 0 (router)
      - n/a
    * - `clock-split-trial <clock-split-trial.rst>`_
-     - 3f20d98 placement, scripts of 3561002 (tree only, with repair)
-     - clock tree, eight trials
+     - 3f20d98 placement, scripts of 3561002 and 888b0f3 (tree only, with
+       repair)
+     - clock tree, nine trials
      - n/a
      - n/a
      - n/a
