@@ -131,3 +131,13 @@ standard-cell area without the macros. Figures marked "flow view" are the flow's
      - n/a
      - not run
      - n/a
+   * - `tree-pass <tree-pass.rst>`_
+     - 888b0f3, clean checkout
+     - ``make signoff``: ECO stage, GDS, full sign-off (``SIGNOFF FAIL``:
+       routing, drc, lvs from the ECO stage's route; slack, electrical open)
+     - -37.2 (-17.6 before the ECO stage, flow view)
+     - -83.3
+     - +9.8 (shift, FF; func +13.0)
+     - 0
+     - 0 before the ECO stage, 305 after it; drc 8 markers
+     - 10,307

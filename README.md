@@ -6,46 +6,50 @@
 32 butterfly units and twelve `fakeram_256x128` message banks, and is built
 flat on ASAP7 at 1.1 GHz with OpenROAD-flow-scripts.
 
-![Routed design of the clean-checkout run, macro row in the north](runs/closure-pass.png)
+![Routed design of the clean-checkout run, macro row in the north](runs/tree-pass.png)
 
 The design is not signed off, and release 1.0 is not made. The RTL is frozen
 (specification, "RTL freeze"): P = 32, core 270.918 x 180.630 um, die
 275.238 x 184.950 um. The last full run is `make signoff SIGNOFF_FLAGS=--record`
-from a clean checkout of commit `aa2710d` ([closure pass](runs/closure-pass.rst)):
-synthesis to GDS in eight threads, detailed route with 0 violations, and the
-sign-off in both modes at SS, TT and FF. It ended `SIGNOFF FAIL`: setup misses
-by 1.7 ps on two endpoints at SS, 44 data pins exceed 90 ps of slew at SS (9 at
-TT), and three scan outputs lack a port buffer; `ir` and `clocks` passed every
-item (1.53% drop, clock pin slew 44.9 ps at TT) and failed only on pending rows,
-now removed. Of the own checks, the clock report (insertion 368.2 ps, skew
-92.5 ps, 104 clock-net pins over 45 ps at SS) and the clock wire by layer
-(32.6 um of trunk below M6) fail. Each miss stands in `signoff/pending`.
+from a clean checkout of commit `888b0f3` ([tree pass](runs/tree-pass.rst)):
+synthesis to GDS in eight threads with the new clock tree, then the ECO stage,
+then the sign-off in both modes at SS, TT and FF. It ended `SIGNOFF FAIL` on
+routing, drc and lvs, all from the ECO stage's detailed route, which left 305
+violations around its new buffers, and on slack (-37.2 ps at SS, from two weak
+buffers that the ECO stage put into one net) and electrical (two clock pins at
+91.1 ps at FF). Data slew, port buffers, IR drop (1.24%), clock pin slew at TT
+(38.5 ps) and hold (+9.8 ps) pass. Of the own checks, clock insertion
+(340.0 ps) and skew (65.8 ps) now pass, and the clock-net slew at SS (46 pins
+over 45 ps) and the clock wire by layer (87.0 um of trunk below M6) fail. Each
+miss stands in `signoff/pending`.
 
 ## Targets and results
 
-Figures from the clean-checkout run of `aa2710d` unless the row names another.
+Figures from the clean-checkout run of `888b0f3` ([tree pass](runs/tree-pass.rst))
+unless the row names another.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, with OCV, aging and uncertainty | 909 ps | setup -1.7 ps on 2 of 22,815 endpoints (func, SS; missed, in `signoff/pending`); +118.6 ps at TT, +173.7 at FF | [closure pass](runs/closure-pass.rst), aa2710d |
-| Hold at FF | 0 ps | +13.2 ps in func, +11.4 ps in shift; reset removal passes in both modes | closure pass |
-| Iteration time, N = 512, P = 32 | 324 cycles | 269 cycles (`bench_iteration_cycles`) | closure pass |
-| Size, buffers and ties aside | about 50,000 (check: 150,000) | 43,463 logic cells, 46,381 after synthesis, 68,977 placed after the flow | closure pass |
-| Starting utilization, synthesized cells and macros over the core | 48% | 47.99% (`make utilization`); 49.7% at the floorplan with the scan flops, 55.4% routed | closure pass |
-| Outline | 3:2, long side east-west | core 270.918 x 180.630 um (48,935.9 um2), die 275.238 x 184.950 um (50,905.3 um2) | closure pass |
-| Global-route overflow | none | 0 | closure pass |
-| Detailed-route violations | none | 0 (router; sign-off drc and routing pass) | closure pass |
-| Scan shift through every chain | 9 chains, pattern after exactly each length | 8 x 1,301 or 1,302 flops on `core_clk` and 90 on `apb_pclk`, 0 wrong bits | `make scan-shift` on the routed database, closure pass |
-| Crossings, structure, equivalence, RTL comparison, gate-level bench, LVS | sign-off checks | pass | closure pass |
-| SLVT share | 35% of cells | 7.0% | `make vt-share`, closure pass |
-| Clock insertion and skew at SS with aging | 350 ps, 80 ps | 368.2 ps, 92.5 ps (extracted; missed, in `signoff/pending`) | `make clock-report`, closure pass |
-| Clock slew | 45 ps on clock nets at SS, at register clock pins at TT | TT register pins 44.9 ps (sign-off `clocks`); SS clock nets 104 pins over, 87.7 ps (missed, in `signoff/pending`) | closure pass |
-| Clock trunks on M6 and M7 only | no trunk below M6 outside pin access | 32.6 um on 29 trunk nets, against 8,695 um on M6 and M7 (missed, in `signoff/pending`) | `make clock-layers`, closure pass |
-| Maximum transition, data | 90 ps | 44 pins over at SS (114.1 ps), 9 at TT (92.2 ps) (missed, in `signoff/pending`) | closure pass |
-| Static IR drop | 2% per rail | 1.53% VDD, 1.46% VSS | closure pass |
-| Power of the workload at TT | none set | 98.4 mW, 74.2 mW of it in the macros (estimate: typical-only SRAM model) | closure pass |
-| Bench coverage | 90% lines and branches | 100% lines, 99.65% branches | closure pass |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 control | closure pass |
+| Core clock at SS, 0.63 V, 100 C, with OCV, aging and uncertainty | 909 ps | setup -37.2 ps on 4 of 22,873 endpoints (func, SS; missed, in `signoff/pending`); +136.0 ps at TT, +191.2 at FF | tree pass, 888b0f3 |
+| Hold at FF | 0 ps | +13.0 ps in func, +9.8 ps in shift; reset removal passes in both modes | tree pass |
+| Iteration time, N = 512, P = 32 | 324 cycles | 269 cycles (`bench_iteration_cycles`) | tree pass |
+| Size, buffers and ties aside | about 50,000 (check: 150,000) | 43,463 logic cells, 46,381 after synthesis, 69,141 placed after the flow | tree pass |
+| Starting utilization, synthesized cells and macros over the core | 48% | 47.99% (`make utilization`); 49.7% at the floorplan with the scan flops, 55.5% routed | tree pass |
+| Outline | 3:2, long side east-west | core 270.918 x 180.630 um (48,935.9 um2), die 275.238 x 184.950 um (50,905.3 um2) | tree pass |
+| Global-route overflow | none | 0 | tree pass |
+| Detailed-route violations | none | 0 before the ECO stage; 305 after it (missed, in `signoff/pending`) | tree pass |
+| Scan shift through every chain | 9 chains, pattern after exactly each length | 8 x 1,301 or 1,302 flops on `core_clk` and 90 on `apb_pclk`, 0 wrong bits | `make scan-shift` on the routed database, tree pass |
+| Crossings, structure, equivalence, RTL comparison, gate-level bench | sign-off checks | pass | tree pass |
+| LVS, DRC | sign-off checks | 12 shorts and 8 M4 spacing markers at the ECO stage's buffers (missed, in `signoff/pending`); both passed in the [closure pass](runs/closure-pass.rst), aa2710d | tree pass |
+| SLVT share | 35% of cells | 7.7% | `make vt-share`, tree pass |
+| Clock insertion and skew at SS with aging | 350 ps, 80 ps | 340.0 ps, 65.8 ps (extracted) | `make clock-report`, tree pass |
+| Clock slew | 45 ps on clock nets at SS, at register clock pins at TT | TT register pins 38.5 ps (sign-off `clocks`); SS clock nets 46 pins over, 88.8 ps (missed, in `signoff/pending`) | tree pass |
+| Clock trunks on M6 and M7 only | no trunk below M6 outside pin access | 87.0 um on 28 trunk nets, against 8,210 um on M6 and M7 (missed, in `signoff/pending`) | `make clock-layers`, tree pass |
+| Maximum transition | 90 ps | data pins pass at every corner; 2 clock pins at 91.1 ps at FF (missed, in `signoff/pending`) | tree pass |
+| Static IR drop | 2% per rail | 1.24% VDD, 1.18% VSS | tree pass |
+| Power of the workload at TT | none set | 98.8 mW, 74.2 mW of it in the macros (estimate: typical-only SRAM model) | tree pass |
+| Bench coverage | 90% lines and branches | 100% lines, 99.65% branches | tree pass |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 control | tree pass |
 
 ## Using the repository
 
@@ -106,32 +110,26 @@ is ASAP7 as installed with the flow.
 
 ## Open
 
-Misses stand in `signoff/pending` with their figures and causes; the [closure
-pass](runs/closure-pass.rst) gives each one.
+Misses stand in `signoff/pending` with their figures and causes; the [tree
+pass](runs/tree-pass.rst) gives each one.
 
-- Setup -1.7 ps and data slew at SS and TT: the flow repairs both with
-  global-route parasitics. The ECO stage (`flow/eco.tcl`) repairs them with
-  the extracted parasitics and is now the last stage of `make layout`; no full
-  run from a clean checkout has gone through it yet. Its first run on the
-  routed database of `aa2710d` routed 83 nets clean in 70 minutes but used a
-  weak delay cell as a wire buffer and ended at setup -59.4 ps; the stage now
-  keeps the platform's don't-use list (closure pass record).
-- Port buffers on three scan outputs: the stitch now buffers every scan port
-  (commit `a8fb373`); no full run has read it yet.
-- Clock insertion 368.2 ps and skew 92.5 ps against 350 and 80 ps: the sibling
-  clock split (commit `a164999`) cuts the tree step's latest arrival by
-  17.7 ps, not enough on its own.
-- Clock-net slew at SS: 104 pins over 45 ps, mostly leaf-buffer inputs on
-  long trunk nets.
-- Clock trunks: 32.6 um of trunk wire below M6 outside the 2 um pin-access
-  window, on 29 nets.
-- Hold cells: 9,449 on the routed database, most on scan hops inside one clock
-  leaf that need none at sign-off ([hold buffers](runs/hold-buffers.rst)); the
-  fix (a smaller hold margin in the tree step, the rest by the ECO stage) is
-  not yet run.
-- Views: `make views` on the routed database of `aa2710d` passed its check
-  (every port arc within 2%); no release views exist, since there is no
-  release.
+- The ECO stage (`flow/eco.tcl`), the last stage of `make layout`, fixed the
+  data slew but broke the route and setup: it reroutes only the changed nets
+  with every other wire fixed, and its router ended with 305 violations, and
+  its slew repair put BUFx2 cells into a long net, since new nets have no
+  parasitics before the route. A change that bars the small buffers and
+  reroutes every net on its old guides is written but has had no full run.
+- Setup -37.2 ps at SS follows from the ECO stage; the routed database before
+  it read -17.6 ps in the flow's view.
+- Clock-net slew at SS: 46 pins over 45 ps, 27 of them on four trunk nets of
+  the tree step (46 to 56 ps), and two at 91.1 ps at FF on one trunk net of a
+  clock gate copy, whose cause was not found.
+- Clock trunks: 87.0 um of trunk wire below M6 outside the 2 um pin-access
+  window, on 28 nets.
+- Scan re-stitch: the hop into each chain's fixed last flop can come from the
+  earliest clock leaf (design review C7); the hold repair pads it.
+- Views: `make views` ran on this run's ECO database; no release views
+  exist, since there is no release.
 - Sign-off's drc ran on its default sample of 107 of the die's 532 windows.
 - Two mutants survive the bench: both are clock-gate faults inside the design
   that no port shows, and the bench may not reach inside the design
