@@ -247,7 +247,9 @@ are those of "Polar decoder specification" unless the interface document,
        split, both at ``clkbuf_leaf_0_core_clk_regs/A``, and 94 pins over
        45 ps against 93 (placement estimate). With the fix the tree step of
        commit ``888b0f3`` reads 34 pins over 45 ps, worst 70.0 ps, and no
-       sibling was placed (clock split trial, p4); routed figures open
+       sibling was placed (clock split trial, p4), nor in the tree pass,
+       whose routed clock-net misses lie on trunk nets that the split did not
+       touch; fixed
    * - C2
      - The scan chains are re-stitched by clock arrival before the split, so a
        moved register, which then clocks earlier than its old leaf-mates, can
@@ -256,7 +258,7 @@ are those of "Polar decoder specification" unless the interface document,
      - The split now comes before the re-stitch (commit ``3561002``); the
        tree step's log shows the split's lines ahead of the re-stitch's.
      - hold in shift at FF on hops across a split buffer
-     - fixed on the tree step; hold in shift of the next full run open
+     - fixed: hold in shift at FF +9.8 ps in the tree pass
    * - C3
      - The tree step with the sibling split still reads 377.0 ps latest
        arrival, over 350 ps (394.7 ps with the child split). The project's
@@ -266,7 +268,8 @@ are those of "Polar decoder specification" unless the interface document,
      - Gate copies and own branch balancing (clock split trial): the tree step
        of commit ``888b0f3`` reads 336.0 ps and 42.0 ps skew.
      - clock report of the next full run
-     - open
+     - fixed: 340.0 ps insertion and 65.8 ps skew on the routed database of
+       the tree pass
    * - P1
      - Scan port buffers: placed at the port and legalized later, supplied by
        the stitch's own global connect, named once per port, and no port is
@@ -276,7 +279,8 @@ are those of "Polar decoder specification" unless the interface document,
      - None needed. Shift timing of ``scan_in`` hold and ``scan_out`` setup with
        the buffers is not yet measured.
      - sign-off ``slack`` and ``electrical`` in shift of the next full run
-     - open
+     - covered: the tree pass's sign-off passes the port buffers, and shift
+       setup (+744.4 ps) and hold (+9.8 ps)
    * - C4
      - The split took every ``*/CLK`` pin, clock gates' included. In the
        tree step of ``3561002``, 7 of its 15 buffers drove only gates, six of
@@ -296,7 +300,7 @@ are those of "Polar decoder specification" unless the interface document,
      - Up to six stages, and a warning for every branch still outside the
        window (commit ``888b0f3``).
      - clock split trial, p4 (skew 42.0 ps)
-     - fixed on the tree step
+     - fixed: 65.8 ps skew routed, tree pass
    * - C6
      - The macro clock chains were built when ``flow/macro_clock.tcl`` was
        sourced, before the port move, the delay buffer removal, the stages
