@@ -14,7 +14,8 @@ Stage times (ORFS logs): floorplan 41 s, global placement 300 s, placement
 repair 106 s, detailed placement 104 s, clock tree and its repair 214 s,
 global route with repair 1,073 s, detailed route 2,079 s, final report 202 s,
 ECO stage with its report and GDS about an hour (53.6 minutes of it in its
-detailed route), sign-off about 17 minutes.
+detailed route), sign-off about 17 minutes, own checks and views the rest:
+2 hours 53 minutes in all.
 
 The tree step read as in the trial (``FLW-0943 clock trunk: 48 stage buffers,
 branches end from 304.1 to 333.6 ps``) and inserted 8,577 hold cells. Global
@@ -90,8 +91,9 @@ clocks and ir pass.
 
 The own checks: scan shift PASS (nine chains, 0 wrong bits), four-state run
 PASS, clock report FAIL (clock-net slew only), clock wire by layer FAIL, SLVT
-share PASS (7.7%), utilization PASS (47.99%). The views and their check ran
-last; their result is in the views section below.
+share PASS (7.7%), utilization PASS (47.99%). ``make views`` built the views
+from the ECO database, and their check passed (``check_views: PASS (0 arcs
+off, 0 other failures)``).
 
 The clock tree
 --------------
@@ -132,8 +134,8 @@ Data slew, the reason for the stage, passes at every corner after it.
 Not run or not checked
 ----------------------
 
-* The views and their check ran after the sign-off from this run's ECO
-  database; a release would need them from a database that passes.
+* The views come from this run's ECO database, which fails sign-off; a release
+  would need them from one that passes.
 * The cause of the slew on ``clknet_0_core.left_side.second_clock_copy_1`` was
   not found.
 * Design review finding C7 (the scan re-stitch's last hop) is open; hold in
