@@ -29,6 +29,11 @@ export CLOCK_TRUNK_WINDOW_PS = 30
 export CLOCK_TRUNK_MAX_STAGES = 6
 export CLOCK_TRUNK_STAGE_BUFFER = BUFx12f_ASAP7_75t_SL
 export CLOCK_TRUNK_STAGE_DIAMETER = 30
+
+# ECO: clock drivers whose nets reach a pin over 42 ps at SS are upsized, and every net is
+# routed again on its old guides (flow/eco.tcl, runs/tree-pass.rst)
+export CLOCK_SLEW_LIMIT_PS = 42
+export ECO_REROUTE_ALL = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
 	-sink_clustering_size 30 -sink_clustering_max_diameter 60 \
 	-macro_clustering_size 6 -macro_clustering_max_diameter 40 \

@@ -44,9 +44,40 @@ source $::env(PROJECT_ROOT)/flow/detail_route_prepare.tcl
 remove_fillers
 global_route -start_incremental
 
+# Clock trunk drivers: a buffer whose clock net reaches an input over CLOCK_SLEW_LIMIT_PS at SS
+# becomes the next larger cell. Its net is routed again below, with its rule.
+set larger {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL \
+    BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set upsized [dict create]
+foreach pin [concat [get_pins -hierarchical */A] [get_pins -hierarchical */CLK]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [get_property $pin slew_max] <= $::env(CLOCK_SLEW_LIMIT_PS)} {
+        continue
+    }
+    foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} {
+            continue
+        }
+        set inst [$driver getInst]
+        set name [[$inst getMaster] getName]
+        if {[dict exists $upsized [$inst getName]] || ![dict exists $larger $name]} {
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster [dict get $larger $name]]
+        dict set upsized [$inst getName] $name
+        utl::info FLW 973 "eco: clock driver [$inst getName] $name to [dict get $larger $name], [get_full_name $pin] [format %.1f [get_property $pin slew_max]] ps"
+    }
+}
+utl::info FLW 974 "eco: [dict size $upsized] clock drivers upsized"
+
 # Slew, then setup and hold at both corners, with the extracted parasitics. The margins are
 # small, so that only the pins and paths that miss change and few nets are routed again.
 # Buffer removal stays off: it took the scan output ports' buffers in the flow's repairs.
+# New nets have no parasitics until the route, so the resizer sizes a new buffer to a short
+# wire. In the tree pass it put two BUFx2 into a long fanout net and left setup at -37.2 ps
+# after the route, so the small buffers stay out.
+set_dont_use [get_lib_cells {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*}]
 repair_design -slew_margin 5 -cap_margin 5 -verbose
 repair_timing -setup -setup_margin 3 -skip_buffer_removal -verbose
 
@@ -118,6 +149,24 @@ dict for {name net} $nets {
 }
 utl::info FLW 962 "eco: [llength $changed] cells changed, [dict size $nets] nets rerouted"
 global_route -end_incremental
+
+# Full reroute: every wire goes, and every net keeps its guides, so that the router may move
+# the neighbours of the new cells too. In the tree pass the stage rerouted only the changed
+# nets, and the router, with every other wire fixed, stalled at 2 to 40 violations and ended
+# its 64 iterations at 306.
+if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        dict set nets [$net getName] $net
+    }
+    utl::info FLW 975 "eco: every net routed again, [dict size $nets] nets"
+}
 
 # The router takes every net with guides as a net to route, and the routed database keeps the
 # guides of all of them. Only the nets whose wires went keep theirs; the others' are kept

@@ -131,6 +131,27 @@ Two faults followed.
 
 Data slew, the reason for the stage, passes at every corner after it.
 
+ECO stage trial
+---------------
+
+The stage was run again on this run's routed database at four threads, with
+the small buffers (BUFx2, BUFx3) barred from its repair, every clock driver
+whose net reaches a pin over 42 ps at SS made one size larger (12 drivers,
+BUFx16f to BUFx24), and every net routed again on its old guides::
+
+   [INFO FLW-0974] eco: 12 clock drivers upsized
+   [INFO FLW-0962] eco: 31 cells changed, 58 nets rerouted
+   [INFO FLW-0975] eco: every net routed again, 70254 nets
+
+Its repair read setup +8.7 ps before the route. The route converged to 0
+violations in 56 minutes, and the stage's report on its own extraction reads
+setup 0.0 ps with no failing endpoint (TNS 0), hold +6.0 ps, and no data pin
+over 90 ps. The two clock pins of
+``clknet_0_core.left_side.second_clock_copy_1`` still read 91.3 ps (the larger
+driver did not help, so the slew comes from the wire). The final report, the
+GDS and the sign-off were not run on this trial. ``flow/eco.tcl`` now does
+all three, as the last stage of ``make layout``.
+
 Not run or not checked
 ----------------------
 

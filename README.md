@@ -114,11 +114,13 @@ Misses stand in `signoff/pending` with their figures and causes; the [tree
 pass](runs/tree-pass.rst) gives each one.
 
 - The ECO stage (`flow/eco.tcl`), the last stage of `make layout`, fixed the
-  data slew but broke the route and setup: it reroutes only the changed nets
-  with every other wire fixed, and its router ended with 305 violations, and
-  its slew repair put BUFx2 cells into a long net, since new nets have no
-  parasitics before the route. A change that bars the small buffers and
-  reroutes every net on its old guides is written but has had no full run.
+  data slew but broke the route and setup in the tree pass: it rerouted only
+  the changed nets with every other wire fixed, and its router ended with 305
+  violations, and its slew repair put BUFx2 cells into a long net, since new
+  nets have no parasitics before the route. The stage now bars the small
+  buffers and reroutes every net on its old guides. A trial of it on the tree
+  pass's routed database routed with 0 violations and read setup 0.0 ps with
+  no failing endpoint in its own report; no full run or sign-off has read it.
 - Setup -37.2 ps at SS follows from the ECO stage; the routed database before
   it read -17.6 ps in the flow's view.
 - Clock-net slew at SS: 46 pins over 45 ps, 27 of them on four trunk nets of
