@@ -30,9 +30,7 @@ export CLOCK_TRUNK_MAX_STAGES = 6
 export CLOCK_TRUNK_STAGE_BUFFER = BUFx12f_ASAP7_75t_SL
 export CLOCK_TRUNK_STAGE_DIAMETER = 30
 
-# ECO: clock drivers whose nets reach a pin over 42 ps at SS are upsized, and every net is
-# routed again on its old guides (flow/eco.tcl, runs/tree-pass.rst)
-export CLOCK_SLEW_LIMIT_PS = 42
+# ECO: every net is routed again on its old guides (flow/eco.tcl, runs/tree-pass.rst)
 export ECO_REROUTE_ALL = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
 	-sink_clustering_size 30 -sink_clustering_max_diameter 60 \
@@ -43,7 +41,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
 # Routing: leaf clock nets share the signal layers, trunks take M6 and M7
 export MIN_CLK_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_prepare.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/stage_report.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_finish.tcl
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 
 # Final

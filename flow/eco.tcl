@@ -44,32 +44,10 @@ source $::env(PROJECT_ROOT)/flow/detail_route_prepare.tcl
 remove_fillers
 global_route -start_incremental
 
-# Clock trunk drivers: a buffer whose clock net reaches an input over CLOCK_SLEW_LIMIT_PS at SS
-# becomes the next larger cell. Its net is routed again below, with its rule.
-set larger {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL \
-    BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-set upsized [dict create]
-foreach pin [concat [get_pins -hierarchical */A] [get_pins -hierarchical */CLK]] {
-    set iterm [sta::sta_to_db_pin $pin]
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [get_property $pin slew_max] <= $::env(CLOCK_SLEW_LIMIT_PS)} {
-        continue
-    }
-    foreach driver [$net getITerms] {
-        if {![$driver isOutputSignal]} {
-            continue
-        }
-        set inst [$driver getInst]
-        set name [[$inst getMaster] getName]
-        if {[dict exists $upsized [$inst getName]] || ![dict exists $larger $name]} {
-            continue
-        }
-        $inst swapMaster [[ord::get_db] findMaster [dict get $larger $name]]
-        dict set upsized [$inst getName] $name
-        utl::info FLW 973 "eco: clock driver [$inst getName] $name to [dict get $larger $name], [get_full_name $pin] [format %.1f [get_property $pin slew_max]] ps"
-    }
-}
-utl::info FLW 974 "eco: [dict size $upsized] clock drivers upsized"
+# Clock drivers stay as built. An earlier version upsized the driver of each clock net with a
+# pin over 42 ps at SS; on the tree pass's routed database that changed 12 drivers, left the
+# leaf-buffer pins of the trunk nets at 46 to 57 ps (wire-bound) and moved the insertion from
+# 340.0 to 350.4 ps (runs/eco.rst).
 
 # Slew, then setup and hold at both corners, with the extracted parasitics. The margins are
 # small, so that only the pins and paths that miss change and few nets are routed again.
