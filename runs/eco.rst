@@ -99,3 +99,15 @@ removed, every guide cleared, one router iteration) passed pin access without
 had nothing to route, so it settles nothing. The next try keeps the guides of
 the nets around that flop and destroys their wires, as the tool notes advise
 for this message.
+
+
+Later versions
+--------------
+
+The stage became the last stage of ``make layout`` in the closure pass and
+was reworked after the tree pass. Its trial on the tree pass's routed database,
+with every clock driver on a net over 42 ps at SS made one size larger, and
+the project's clock report on that trial, are in the tree pass's record
+(section "ECO stage trial"): the larger drivers gained no clock slew and cost
+10 ps of insertion (340.0 to 350.4 ps), so the stage built for release 1.0
+(commit c48d05b) leaves the clock drivers as the tree step built them.

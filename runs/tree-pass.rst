@@ -152,6 +152,19 @@ driver did not help, so the slew comes from the wire). The final report, the
 GDS and the sign-off were not run on this trial. ``flow/eco.tcl`` now does
 all three, as the last stage of ``make layout``.
 
+The project's clock report (``scripts/clock_report.tcl``) was run afterwards
+on the trial's database with the stage's own extraction (``7_eco_after.spef``)::
+
+   core_clk     10429   2184           350.4             273.9       76.5
+   FAIL: core_clk insertion 350.4 ps over 350 ps
+   FAIL: core_clk slew over 45 ps on 34 pins, worst 87.6 ps at clkbuf_3_6_0_core.left_side.second_clock_copy_1/A
+
+Against this run's 340.0 ps insertion, 65.8 ps skew and 46 pins, the larger
+drivers gained no slew on the trunk nets ``clknet_2_*_0_core_clk`` (their
+leaf-buffer inputs read 45.4 to 57.0 ps, against 46 to 56 ps), since those
+nets are wire-bound, and cost 10 ps of insertion. The upsizing was taken out
+of the stage again.
+
 Not run or not checked
 ----------------------
 
