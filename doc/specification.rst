@@ -758,14 +758,16 @@ longer than that. The clock-wire-by-layer report lists
 each clock net's wire length by layer and the trunk wire below M6 outside pin
 access, which must be zero.
 
-The trunk nets are routed before the signals. The global router negotiates all
-nets at once, and where the butterfly band's M6 is full a trunk net gives way:
-in the tree pass, the top net of one clock-gate copy ran 26 um south and back
-to cross 44 um, and its far loads read 88.8 ps at SS. The flow therefore
-routes the trunk nets alone first, keeps their guides, blocks two M6 or M7
-tracks (the double spacing of their rule) along each of their runs while all
-nets are routed, and then gives the trunk nets their first guides back and
-removes the blockages before detailed routing.
+A trunk net keeps its direct path in the global route. The router negotiates
+all nets at once, and where the butterfly band's M6 is full a trunk net gives
+way: in the tree pass, the top net of one clock-gate copy ran 26 um south and
+back to cross 44 um, and its far loads read 88.8 ps at SS. The flow therefore
+routes the trunk nets alone first, in a session of their own, and after the
+full route gives each trunk net that came out more than 8 um and 10% longer on
+M6 and M7 its guides from that first route (four nets on the tree pass's
+database). Blocking two tracks along every trunk run for the full route was
+tried first and dropped: the signals then detoured so far that a macro output
+net reached 94 fF and setup at global route fell to -621 ps.
 
 Power grid and IR drop
 ----------------------

@@ -178,7 +178,7 @@ grt: $(RESULTS)/5_1_grt.odb
 
 $(KEYS)/grt.key: $(RESULTS)/4_cts.odb FORCE
 	@cd $(ROOT) && $(KEY) $@ $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(BACKEND_CONFIG) \
-		flow/route_prepare.tcl flow/route_finish.tcl flow/stage_report.tcl --
+		flow/route_prepare.tcl flow/route_layers.tcl flow/trunk_guides.tcl flow/route_finish.tcl flow/stage_report.tcl --
 
 $(RESULTS)/5_1_grt.odb: $(KEYS)/grt.key
 	$(ORFS_BACKEND) do-5_1_grt

@@ -1,27 +1,58 @@
-# After global routing and its repairs, run as POST_GLOBAL_ROUTE_TCL: the trunk nets get back
-# the guides of their own first pass (flow/route_prepare.tcl), and the blockages that kept
-# their tracks free go, so that the detailed router sees neither. Then the stage report.
+# After global routing and its repairs, run as POST_GLOBAL_ROUTE_TCL: a trunk net whose guide
+# in the full route is more than 8 um and 10% longer on M6 and M7 than in its own pass
+# (flow/trunk_guides.tcl) gets the guides of that pass back. Then the stage report.
 
-if {![info exists ::trunk_guides] || ![info exists ::trunk_blockages]} {
-    utl::error FLW 936 "route_finish: no trunk guides from route_prepare.tcl"
+proc trunk_run_length {guides} {
+    set length 0
+    foreach guide $guides {
+        lassign $guide layer via_layer x_min y_min x_max y_max
+        if {$layer in {M6 M7}} {
+            set dx [expr {$x_max - $x_min}]
+            set dy [expr {$y_max - $y_min}]
+            set length [expr {$length + max($dx, $dy) - min($dx, $dy)}]
+        }
+    }
+    return [expr {$length / 1000.0}]
 }
+
+set tech [ord::get_db_tech]
 set block [ord::get_db_block]
-set count 0
-dict for {name guides} $::trunk_guides {
+set own [dict create]
+set file [open $::env(RESULTS_DIR)/5_1_trunk_guides.txt]
+while {[gets $file line] >= 0} {
+    dict lappend own [lindex $line 0] [lrange $line 1 end]
+}
+close $file
+if {![dict size $own]} {
+    utl::error FLW 922 "route_finish: no trunk guides"
+}
+
+set restored 0
+dict for {name guides} $own {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
-        utl::error FLW 937 "route_finish: trunk net $name is gone"
+        utl::error FLW 923 "route_finish: trunk net $name is gone"
+    }
+    set full {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend full [list [[$guide getLayer] getName] {} [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set own_length [trunk_run_length $guides]
+    set full_length [trunk_run_length $full]
+    if {$full_length <= $own_length + 8 || $full_length <= 1.1 * $own_length} {
+        continue
     }
     $net clearGuides
     foreach guide $guides {
         lassign $guide layer via_layer x_min y_min x_max y_max congested
-        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_min $y_min $x_max $y_max] $congested
+        set via [expr {$via_layer eq "" ? [$tech findLayer $layer] : [$tech findLayer $via_layer]}]
+        odb::dbGuide_create $net [$tech findLayer $layer] $via [odb::new_Rect $x_min $y_min $x_max $y_max] \
+            $congested
     }
-    incr count
+    utl::info FLW 924 [format "route_finish: %s takes its own guides, %.1f um of M6 and M7 for %.1f" \
+        $name $own_length $full_length]
+    incr restored
 }
-foreach blockage $::trunk_blockages {
-    odb::dbObstruction_destroy $blockage
-}
-utl::info FLW 938 "route_finish: first-pass guides back on $count trunk nets,\
-    [llength $::trunk_blockages] blockages removed"
+utl::info FLW 925 "route_finish: $restored trunk nets take their own guides"
 source $::env(PROJECT_ROOT)/flow/stage_report.tcl
