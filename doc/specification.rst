@@ -764,8 +764,11 @@ way: in the tree pass, the top net of one clock-gate copy ran 26 um south and
 back to cross 44 um, and its far loads read 88.8 ps at SS. The flow therefore
 routes the trunk nets alone first, in a session of their own, and after the
 full route gives each trunk net that came out more than 8 um and 10% longer on
-M6 and M7 its guides from that first route (four nets on the tree pass's
-database). Blocking two tracks along every trunk run for the full route was
+M6 and M7, or with more runs below M6, its guides from that first route. The
+full route takes a trunk net that drives only clock gates for a leaf net and
+routes it with the signals, which is how 45 um of one such net came to lie
+below M6. On the tree pass's global route 13 trunk nets qualify, the port's
+own net among them (71.8 um of guide alone, 161.3 um in the full route). Blocking two tracks along every trunk run for the full route was
 tried first and dropped: the signals then detoured so far that a macro output
 net reached 94 fF and setup at global route fell to -621 ps.
 

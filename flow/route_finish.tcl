@@ -1,12 +1,15 @@
 # After global routing and its repairs, run as POST_GLOBAL_ROUTE_TCL: a trunk net whose guide
 # in the full route is more than 8 um and 10% longer on M6 and M7 than in its own pass
-# (flow/trunk_guides.tcl) gets the guides of that pass back. Then the stage report.
+# (flow/trunk_guides.tcl), or has more runs below M6, gets the guides of that pass back. The
+# full route takes a net that drives only clock gates for a leaf net and routes it with the
+# signals (clknet_leaf_32_core_clk had a 45 um guide run below M6 in the tree pass). Then the
+# stage report.
 
-proc trunk_run_length {guides} {
+proc trunk_run_length {guides layers} {
     set length 0
     foreach guide $guides {
         lassign $guide layer via_layer x_min y_min x_max y_max
-        if {$layer in {M6 M7}} {
+        if {$layer in $layers} {
             set dx [expr {$x_max - $x_min}]
             set dy [expr {$y_max - $y_min}]
             set length [expr {$length + max($dx, $dy) - min($dx, $dy)}]
@@ -38,9 +41,12 @@ dict for {name guides} $own {
         set box [$guide getBox]
         lappend full [list [[$guide getLayer] getName] {} [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
-    set own_length [trunk_run_length $guides]
-    set full_length [trunk_run_length $full]
-    if {$full_length <= $own_length + 8 || $full_length <= 1.1 * $own_length} {
+    set own_length [trunk_run_length $guides {M6 M7}]
+    set full_length [trunk_run_length $full {M6 M7}]
+    set own_low [trunk_run_length $guides {M2 M3 M4 M5}]
+    set full_low [trunk_run_length $full {M2 M3 M4 M5}]
+    if {($full_length <= $own_length + 8 || $full_length <= 1.1 * $own_length)
+        && $full_low <= $own_low} {
         continue
     }
     $net clearGuides
@@ -50,8 +56,8 @@ dict for {name guides} $own {
         odb::dbGuide_create $net [$tech findLayer $layer] $via [odb::new_Rect $x_min $y_min $x_max $y_max] \
             $congested
     }
-    utl::info FLW 924 [format "route_finish: %s takes its own guides, %.1f um of M6 and M7 for %.1f" \
-        $name $own_length $full_length]
+    utl::info FLW 924 [format "route_finish: %s takes its own guides, %.1f um of M6 and M7 for %.1f,\
+        %.1f um of runs below M6 for %.1f" $name $own_length $full_length $own_low $full_low]
     incr restored
 }
 utl::info FLW 925 "route_finish: $restored trunk nets take their own guides"
