@@ -109,5 +109,5 @@ was reworked after the tree pass. Its trial on the tree pass's routed database,
 with every clock driver on a net over 42 ps at SS made one size larger, and
 the project's clock report on that trial, are in the tree pass's record
 (section "ECO stage trial"): the larger drivers gained no clock slew and cost
-10 ps of insertion (340.0 to 350.4 ps), so the stage built for release 1.0
-(commit c48d05b) leaves the clock drivers as the tree step built them.
+10 ps of insertion (340.0 to 350.4 ps), so from commit c48d05b on the stage
+leaves the clock drivers as the tree step built them.
