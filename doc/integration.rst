@@ -14,8 +14,8 @@ What is seen at the ports and in the registers is in "Polar decoder
 interface", and the design behind it in "Polar decoder specification".
 
 Every measured figure in these notes comes from one run, the ``make signoff``
-of a clean checkout of commit ``aa2710d``, named below the clean-checkout
-sign-off run of aa2710d. The pins and straps are read from its routed
+of a clean checkout of commit ``17c9f04`` for release 1.0, named below the
+release run. The pins and straps are read from its routed
 database, and the other figures from its sign-off report and the project's own checks in
 the same run.
 
@@ -35,7 +35,7 @@ since the macro row lies under it. Positions below are pin centres, along the
 edge, in um from the origin, and each bus runs from bit 0 at the first position
 to its top bit at the last.
 
-.. list-table:: Signal pins by edge (clean-checkout sign-off run of aa2710d)
+.. list-table:: Signal pins by edge (release run)
    :header-rows: 1
    :widths: 8 6 18 34 34
 
@@ -103,7 +103,7 @@ pins are the M9 straps, which run north-south over the whole core. The abstract
 gives the M8 straps, which run east-west, as pins of the same nets. Both layers
 carry 1.6 um straps on a 16 um pitch, and no signal.
 
-.. list-table:: Supply pins (clean-checkout sign-off run of aa2710d)
+.. list-table:: Supply pins (release run)
    :header-rows: 1
 
    * - Net
@@ -137,7 +137,7 @@ laid on them or from above. The abstract obstructs the rest of M9 over the
 block. The sign-off's drop analysis held the M9 pin shapes at the ideal supply,
 so the block's drop below starts at those shapes.
 
-.. list-table:: Static drop of the block from its M9 pins (clean-checkout sign-off run of aa2710d)
+.. list-table:: Static drop of the block from its M9 pins (release run)
    :header-rows: 1
 
    * - Rail
@@ -145,17 +145,17 @@ so the block's drop below starts at those shapes.
      - At
      - Left for the top
    * - ``VDD``
-     - 1.53% (10.7 mV)
-     - ``clkbuf_1_0_0_core_clk`` (107.2, 53.7)
-     - 0.47% (3.3 mV)
+     - 1.23% (8.6 mV)
+     - ``clkbuf_2_3_0_core_clk`` (192.8, 63.5)
+     - 0.77% (5.4 mV)
    * - ``VSS``
-     - 1.46% (10.2 mV)
-     - ``clkbuf_1_0_0_core_clk`` (107.2, 54.0)
-     - 0.54% (3.8 mV)
+     - 1.18% (8.3 mV)
+     - ``core.left_even.macro[1].memory.macro`` (102.6, 140.9)
+     - 0.82% (5.7 mV)
 
 The drop comes from the sign-off's ``ir`` check, which solves the block's grid
 statically with the workload's power at TT (see "Power") and the M9 pin shapes
-held at 0.7 V. The average drop over the block is 2.7 mV on ``VDD`` and 2.6 mV
+held at 0.7 V. The average drop over the block is 3.2 mV on ``VDD`` and 3.1 mV
 on ``VSS``. The drops of the levels add, so a cell of the block sees the top's
 drop at the M9 pins plus the block's own. The budget is 2% of the supply on
 each rail, 14 mV at 0.7 V, and the last column is the share of it that the
@@ -179,7 +179,7 @@ For the top's clock tree each clock pin of the block is one sink with the
 block's insertion delay behind it. The top balances its registers that talk to
 the block against the block's pin plus this delay.
 
-.. list-table:: Mean clock arrival at the registers in ``func``, in ps (clean-checkout sign-off run of aa2710d)
+.. list-table:: Mean clock arrival at the registers in ``func``, in ps (release run)
    :header-rows: 1
 
    * - Clock
@@ -188,15 +188,15 @@ the block against the block's pin plus this delay.
      - FF
      - Port registers, farthest from the mean at SS, TT, FF
    * - ``core_clk``
-     - 276.3
-     - 214.9
-     - 183.0
-     - 29.1, 27.1, 27.0
+     - 262.8
+     - 206.8
+     - 178.0
+     - 10.2, 9.6, 9.7
    * - ``apb_pclk``
-     - 60.8
-     - 46.4
-     - 38.7
-     - 0.7, 0.8, 0.8
+     - 62.3
+     - 47.8
+     - 40.1
+     - 2.1, 2.2, 2.4
 
 Each figure is the ``clock_arrival_CLOCK_func_CORNER_ns`` of the sign-off's
 ``clocks`` check. It is the mean, over every register clock pin that the clock
@@ -212,12 +212,11 @@ in ``shift`` are the same.
 
 The project's clock insertion and skew report on the same routed database ("Scripts",
 section "clock_report.tcl") gives the latest late arrival at SS, the figure to
-cover when the top's tree is built for the slowest register. It is 368.2 ps for
-``core_clk``, with 92.5 ps from the earliest to the latest register, and 69.5
-ps for ``apb_pclk``. The ``core_clk`` figures are over the specification's
+cover when the top's tree is built for the slowest register. It is 317.7 ps for
+``core_clk``, with 50.0 ps from the earliest to the latest register, and 71.3
+ps for ``apb_pclk``. The ``core_clk`` figures are within the specification's
 limits of 350 ps of insertion and 80 ps of skew (Polar decoder specification,
-section "Clock tree", subsection "Limits"), so the top should plan for the
-latest arrival measured here rather than for the limit.
+section "Clock tree", subsection "Limits").
 
 Port budgets
 ~~~~~~~~~~~~
@@ -273,37 +272,37 @@ register clock pin whose arrival lies nearest the mean at every corner. The
 sign-off times each corner in a session of its own, so each corner has its own
 reference pin.
 
-.. list-table:: Reference pins of the port budgets in ``func`` (clean-checkout sign-off run of aa2710d)
+.. list-table:: Reference pins of the port budgets in ``func`` (release run)
    :header-rows: 1
 
    * - Clock
      - Corner
      - Register clock pin
-     - Its arrival (ps)
+     - Mean arrival that it stands for (ps)
    * - ``core_clk``
      - SS
-     - ``core.array[2].unit.first_factor[3]$_DFF_P_/CLK``
-     - 276.3
+     - ``core.stop_unit.word[6].encoded_word[59]$_DFF_P_/CLK``
+     - 262.8
    * - ``core_clk``
      - TT
-     - ``core.left_side.hold_first[195]$_DFF_P_/CLK``
-     - 214.9
+     - ``core.scheduler.token_norm[0][3]$_DFF_P_/CLK``
+     - 206.8
    * - ``core_clk``
      - FF
-     - ``core.writer.quarter[1].word_register[36]$_DFF_P_/CLK``
-     - 183.0
+     - ``core.right_side.unit[21].high_register[4]$_DFF_P_/CLK``
+     - 178.0
    * - ``apb_pclk``
      - SS
-     - ``crossing.latest_count[9]$_SDFFE_PP0P_/CLK``
-     - 60.8
+     - ``crossing.latest_status[10]$_SDFFE_PP0P_/CLK``
+     - 62.3
    * - ``apb_pclk``
      - TT
-     - ``registers.norm[1]$_SDFFE_PP1P_/CLK``
-     - 46.4
+     - ``crossing.latest_status[10]$_SDFFE_PP0P_/CLK``
+     - 47.8
    * - ``apb_pclk``
      - FF
-     - ``registers.norm[1]$_SDFFE_PP1P_/CLK``
-     - 38.7
+     - ``crossing.latest_status[10]$_SDFFE_PP0P_/CLK``
+     - 40.1
 
 A top whose tree reaches the block's clock pin one insertion delay before its
 own registers that talk to the block thus sees the block's edge at the same
@@ -380,7 +379,7 @@ runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 7 hold the
 ``core_clk`` flops and chain 8 the ``apb_pclk`` flops, so no chain crosses a
 clock domain.
 
-.. list-table:: Scan chains (clean-checkout sign-off run of aa2710d)
+.. list-table:: Scan chains (release run)
    :header-rows: 1
 
    * - Chain
@@ -471,9 +470,9 @@ The sign-off's ``power`` check takes the activity of the bench's workload run
 (``test=workload``, twelve code words of 512 bits back to back at an iteration
 cap of 4) on the routed netlist with its parasitics, at TT and 0.7 V, with
 ``core_clk`` at 0.909 ns and ``apb_pclk`` at 5 ns. The run lasts 12.16 us and
-takes 1,197 nJ.
+takes 1,201 nJ.
 
-.. list-table:: Workload power in ``func`` at TT (clean-checkout sign-off run of aa2710d)
+.. list-table:: Workload power in ``func`` at TT (release run)
    :header-rows: 1
 
    * - Part
@@ -483,19 +482,19 @@ takes 1,197 nJ.
      - 74.2
      - 75%
    * - clock network
-     - 8.4
+     - 8.7
      - 9%
    * - registers
      - 7.2
      - 7%
    * - combinational logic
-     - 8.6
+     - 8.5
      - 9%
    * - total
-     - 98.4
+     - 98.8
      - 100%
 
-Leakage is 1.77 mW of the total. The macros' figure is each macro's Liberty
+Leakage is 1.80 mW of the total. The macros' figure is each macro's Liberty
 power plus the specification's 3.0 mW for an active macro, 36 mW for the row.
 The fakeram Liberty is a typical-only view (0.7 V, 25 C), so the macros' 74.2
 mW, the total, the drop under "Supplies" that rests on them, and the timing of
@@ -506,11 +505,14 @@ glitch power is left out.
 State of the run
 ----------------
 
-The sign-off verdict of the clean-checkout sign-off run of aa2710d is FAIL. The
-``ir`` and ``clocks`` checks pass on every measured item and fail only because
-``signoff/pending`` still lists them as open. These items stay open.
+The sign-off verdict of the release run is FAIL, and the block is not signed
+off. Its one miss is setup at SS in ``func`` on two paths inside the block.
+The ``routing``, ``drc``, ``lvs`` and ``electrical`` checks failed only
+because ``signoff/pending`` at the release commit still listed them as open.
+A second sign-off of the same database with those rows removed passed all
+four.
 
-.. list-table:: Open items of the sign-off (clean-checkout sign-off run of aa2710d)
+.. list-table:: Open items of the sign-off (release run)
    :header-rows: 1
 
    * - Check
@@ -518,50 +520,35 @@ The sign-off verdict of the clean-checkout sign-off run of aa2710d is FAIL. The
      - Result
    * - ``slack``
      - ``setup/func/SS``
-     - -1.7 ps on 2 of 22,815 endpoints, worst from
+     - -10.2 ps on 2 of 22,873 endpoints, worst from
        ``core.right_side.side_odd$_SDFFE_PP0P_/QN`` to
-       ``core.right_side.unit[6].high_register[1]$_DFF_P_/D``
-   * - ``electrical``
-     - ``slew/func/SS``, ``slew/shift/SS``
-     - 44 pins over 90 ps, worst ``_50451_/A1`` at 114.1 ps
-   * - ``electrical``
-     - ``slew/func/TT``, ``slew/shift/TT``
-     - 9 pins over 90 ps, worst ``_49172_/A`` at 92.2 ps
-   * - ``electrical``
-     - ``port_buffers``
-     - ``scan_out[0]``, ``scan_out[6]`` and ``scan_out[7]`` meet logic with no
-       buffer between
+       ``core.right_side.unit[5].high_register[3]$_DFF_P_/D``
 
-The ``port_buffers`` item matters to the top. Those outputs are driven straight
-from logic inside the block, with no buffer at the pin, so their timing holds
-only for a load near the 5 fF of the constraints, and the top should buffer
-them close to the pin. The other open items are on nets and paths inside the
-block.
-
-The cause of the ``port_buffers`` item is in the flow: its port buffering skips
-ports that the RTL ties off, as the scan outputs are before the chains are
-stitched. From commit ``a8fb373`` the stitch puts a buffer at each scan port;
-no full run has read that change yet.
+Both paths start and end inside the block, so the top's timing at the pins is
+not affected. Every port has a buffer at its pin (``electrical``,
+``port_buffers``).
 
 The project's own checks ("Scripts") ran at the end of the same run, on its routed
 database.
 
-.. list-table:: Own checks (clean-checkout sign-off run of aa2710d)
+.. list-table:: Own checks (release run)
    :header-rows: 1
 
    * - Check
      - Result
    * - scan shift
      - PASS, all nine chains
+   * - four-state run
+     - PASS
    * - clock insertion and skew
-     - FAIL, on ``core_clk`` at SS: insertion 368.2 ps against 350 ps, skew
-       92.5 ps against 80 ps, slew over 45 ps on 104 clock net pins (worst
-       87.7 ps at ``clkbuf_leaf_0_core_clk_regs/A``)
+     - FAIL, on ``core_clk`` at SS: insertion 317.7 ps and skew 50.0 ps pass,
+       slew over 45 ps on 28 clock net pins (worst 57.5 ps at
+       ``clkbuf_leaf_22_core_clk/A``)
    * - clock wire by layer
-     - FAIL, 29 trunk nets of ``core_clk`` with wire below M6 outside pin
-       access, 32.6 um in all
+     - FAIL, 21 trunk nets of ``core_clk`` with wire below M6 outside pin
+       access, 36.8 um in all
    * - SLVT share
-     - PASS, 7.0% SLVT
+     - PASS, 7.6% SLVT
    * - utilization
      - PASS, 47.99% at the floorplan against 48%
 
@@ -600,8 +587,7 @@ Views
 ``build/views``, from the routed database in the build folder. How they are
 made and checked is in "Scripts", section "views/ and check_views.py".
 ``views.json`` in the same folder names the source database and gives each
-file's checksum. Commit ``aa2710d`` has no ``views`` target, so the views of
-that run's database come from ``make views`` of a later checkout.
+file's checksum. The views of release 1.0 are those of the release run.
 
 .. list-table:: Views in ``build/views``
    :header-rows: 1

@@ -141,3 +141,14 @@ standard-cell area without the macros. Figures marked "flow view" are the flow's
      - 0
      - 0 before the ECO stage, 305 after it; drc 8 markers
      - 10,307
+   * - `release-1.0 <release-1.0.rst>`_
+     - 17c9f04, clean checkout
+     - ``make signoff``: ECO stage, GDS, full sign-off (``SIGNOFF FAIL``:
+       slack open; routing, drc, lvs, electrical fail only on stale pending
+       rows and pass in a second sign-off without them), views
+     - -10.2 (-5.2 before the ECO stage, flow view)
+     - -12.4
+     - +6.3 (FF, both modes)
+     - 0
+     - 0 before and after the ECO stage; drc pass
+     - 10,308

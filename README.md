@@ -6,50 +6,55 @@
 32 butterfly units and twelve `fakeram_256x128` message banks, and is built
 flat on ASAP7 at 1.1 GHz with OpenROAD-flow-scripts.
 
-![Routed design of the clean-checkout run, macro row in the north](runs/tree-pass.png)
+![Routed design of the release run, macro row in the north](runs/release-1.0.png)
 
-The design is not signed off, and release 1.0 is not made. The RTL is frozen
-(specification, "RTL freeze"): P = 32, core 270.918 x 180.630 um, die
-275.238 x 184.950 um. The last full run is `make signoff SIGNOFF_FLAGS=--record`
-from a clean checkout of commit `888b0f3` ([tree pass](runs/tree-pass.rst)):
-synthesis to GDS in eight threads with the new clock tree, then the ECO stage,
-then the sign-off in both modes at SS, TT and FF. It ended `SIGNOFF FAIL` on
-routing, drc and lvs, all from the ECO stage's detailed route, which left 305
-violations around its new buffers, and on slack (-37.2 ps at SS, from two weak
-buffers that the ECO stage put into one net) and electrical (two clock pins at
-91.1 ps at FF). Data slew, port buffers, IR drop (1.24%), clock pin slew at TT
-(38.5 ps) and hold (+9.8 ps) pass. Of the own checks, clock insertion
-(340.0 ps) and skew (65.8 ps) now pass, and the clock-net slew at SS (46 pins
-over 45 ps) and the clock wire by layer (87.0 um of trunk below M6) fail. Each
-miss stands in `signoff/pending`.
+Release 1.0 is commit `17c9f04`. It is not signed off. Its run is `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of that commit, at eight threads
+([release record](runs/release-1.0.rst)): synthesis to GDS, the ECO stage on
+the routed database, the sign-off in both modes at SS, TT and FF, the own
+checks and the views. At that commit `make layout` rebuilds the database,
+`make views` the views and `make signoff SIGNOFF_FLAGS=--record` the whole run
+(about three hours on 15 cores). It ended `SIGNOFF FAIL`. The one miss of the design is
+setup at SS in `func`: -10.2 ps on 2 of 22,873 endpoints, at the end of the
+buffer chain by which the one `core.right_side.side_odd` register reaches all
+units of the right side. Routing, drc, lvs and electrical failed only because
+`signoff/pending` at that commit still held rows from the tree pass under
+which nothing failed any more. With those rows removed, a second sign-off of
+the same database (`--only electrical,routing,drc,lvs,slack`) passed all four
+and left slack open. Of the own checks, clock insertion (317.7 ps) and skew
+(50.0 ps) pass, and the clock-net slew at SS (28 pins over 45 ps, worst
+57.5 ps) and the clock wire by layer (36.8 um of trunk below M6 outside pin
+access) fail. Each miss stands in `signoff/pending` with its cause. The RTL is
+frozen (specification, "RTL freeze"): P = 32, core 270.918 x 180.630 um, die
+275.238 x 184.950 um.
 
 ## Targets and results
 
-Figures from the clean-checkout run of `888b0f3` ([tree pass](runs/tree-pass.rst))
-unless the row names another.
+Figures from the release run (commit `17c9f04`) unless the row names another.
 
-| Target | Limit | Measured | Run, commit |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, with OCV, aging and uncertainty | 909 ps | setup -37.2 ps on 4 of 22,873 endpoints (func, SS; missed, in `signoff/pending`); +136.0 ps at TT, +191.2 at FF | tree pass, 888b0f3 |
-| Hold at FF | 0 ps | +13.0 ps in func, +9.8 ps in shift; reset removal passes in both modes | tree pass |
-| Iteration time, N = 512, P = 32 | 324 cycles | 269 cycles (`bench_iteration_cycles`) | tree pass |
-| Size, buffers and ties aside | about 50,000 (check: 150,000) | 43,463 logic cells, 46,381 after synthesis, 69,141 placed after the flow | tree pass |
-| Starting utilization, synthesized cells and macros over the core | 48% | 47.99% (`make utilization`); 49.7% at the floorplan with the scan flops, 55.5% routed | tree pass |
-| Outline | 3:2, long side east-west | core 270.918 x 180.630 um (48,935.9 um2), die 275.238 x 184.950 um (50,905.3 um2) | tree pass |
-| Global-route overflow | none | 0 | tree pass |
-| Detailed-route violations | none | 0 before the ECO stage; 305 after it (missed, in `signoff/pending`) | tree pass |
-| Scan shift through every chain | 9 chains, pattern after exactly each length | 8 x 1,301 or 1,302 flops on `core_clk` and 90 on `apb_pclk`, 0 wrong bits | `make scan-shift` on the routed database, tree pass |
-| Crossings, structure, equivalence, RTL comparison, gate-level bench | sign-off checks | pass | tree pass |
-| LVS, DRC | sign-off checks | 12 shorts and 8 M4 spacing markers at the ECO stage's buffers (missed, in `signoff/pending`); both passed in the [closure pass](runs/closure-pass.rst), aa2710d | tree pass |
-| SLVT share | 35% of cells | 7.7% | `make vt-share`, tree pass |
-| Clock insertion and skew at SS with aging | 350 ps, 80 ps | 340.0 ps, 65.8 ps (extracted) | `make clock-report`, tree pass |
-| Clock slew | 45 ps on clock nets at SS, at register clock pins at TT | TT register pins 38.5 ps (sign-off `clocks`); SS clock nets 46 pins over, 88.8 ps (missed, in `signoff/pending`) | tree pass |
-| Clock trunks on M6 and M7 only | no trunk below M6 outside pin access | 87.0 um on 28 trunk nets, against 8,210 um on M6 and M7 (missed, in `signoff/pending`) | `make clock-layers`, tree pass |
-| Maximum transition | 90 ps | data pins pass at every corner; 2 clock pins at 91.1 ps at FF (missed, in `signoff/pending`) | tree pass |
-| Static IR drop | 2% per rail | 1.24% VDD, 1.18% VSS | tree pass |
-| Power of the workload at TT | none set | 98.8 mW, 74.2 mW of it in the macros (estimate: typical-only SRAM model) | tree pass |
-| Bench coverage | 90% lines and branches | 100% lines, 99.65% branches | tree pass |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 control | tree pass |
+| Target | Limit | Measured |
+|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, with OCV, aging and uncertainty | 909 ps | setup -10.2 ps on 2 of 22,873 endpoints (func, SS; missed, in `signoff/pending`); +134.9 ps at TT, +188.7 ps at FF; shift +744.7 ps |
+| Hold at FF | 0 ps | +6.3 ps in both modes; reset removal +18.0 ps in shift at FF |
+| Iteration time, N = 512, P = 32 | 324 cycles | 269 cycles (`bench_iteration_cycles`) |
+| Size, buffers and ties aside | about 50,000 (check: 150,000) | 43,463 logic cells, 46,381 after synthesis, 69,136 placed after the flow |
+| Starting utilization, synthesized cells and macros over the core | 48% | 47.99% (`make utilization`); 49.66% at the floorplan with the scan flops, 55.65% routed |
+| Outline | 3:2, long side east-west | core 270.918 x 180.630 um (48,935.9 um2), die 275.238 x 184.950 um (50,905.3 um2) |
+| Global-route overflow | none | 0 |
+| Detailed-route violations | none | 0 (before and after the ECO stage) |
+| LVS, DRC | sign-off checks | pass (in the second sign-off, without the stale pending rows) |
+| Scan shift through every chain | 9 chains, pattern after exactly each length | 8 x 1,301 or 1,302 flops on `core_clk` and 90 on `apb_pclk`, 0 wrong bits (`make scan-shift`) |
+| Crossings, structure, equivalence, RTL comparison, gate-level bench | sign-off checks | pass |
+| SLVT share | 35% of cells | 7.6% (`make vt-share`) |
+| Clock insertion and skew at SS with aging | 350 ps, 80 ps | 317.7 ps, 50.0 ps, extracted (`make clock-report`) |
+| Clock slew | 45 ps on clock nets at SS, at register clock pins at TT | TT register pins 37.8 ps (sign-off `clocks`); SS clock nets 28 pins over, 57.5 ps (missed, in `signoff/pending`) |
+| Clock trunks on M6 and M7 only | no trunk below M6 outside pin access | 36.8 um on 21 trunk nets, against 7,747.5 um on M6 and M7 (`make clock-layers`; missed, in `signoff/pending`) |
+| Maximum transition | 90 ps | 0 pins over at every corner, worst 85.9 ps at SS |
+| Static IR drop | 2% per rail | 1.23% VDD, 1.18% VSS |
+| Power of the workload at TT | none set | 98.8 mW, 74.2 mW of it in the macros (estimate: typical-only SRAM model) |
+| Bench coverage | 90% lines and branches | 100% lines, 99.65% branches |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 control |
+| Views and their check | abstract and models within 2% of the block's timing | built from the ECO database; check passed |
 
 ## Using the repository
 
@@ -110,28 +115,26 @@ is ASAP7 as installed with the flow.
 
 ## Open
 
-Misses stand in `signoff/pending` with their figures and causes; the [tree
-pass](runs/tree-pass.rst) gives each one.
+Misses stand in `signoff/pending` with their figures and causes, and the
+[release record](runs/release-1.0.rst) gives each one.
 
-- The ECO stage (`flow/eco.tcl`), the last stage of `make layout`, fixed the
-  data slew but broke the route and setup in the tree pass: it rerouted only
-  the changed nets with every other wire fixed, and its router ended with 305
-  violations, and its slew repair put BUFx2 cells into a long net, since new
-  nets have no parasitics before the route. The stage now bars the small
-  buffers and reroutes every net on its old guides. A trial of it on the tree
-  pass's routed database routed with 0 violations and read setup 0.0 ps with
-  no failing endpoint in its own report; no full run or sign-off has read it.
-- Setup -37.2 ps at SS follows from the ECO stage; the routed database before
-  it read -17.6 ps in the flow's view.
-- Clock-net slew at SS: 46 pins over 45 ps, 27 of them on four trunk nets of
-  the tree step (46 to 56 ps), and two at 91.1 ps at FF on one trunk net of a
-  clock gate copy, whose cause was not found.
-- Clock trunks: 87.0 um of trunk wire below M6 outside the 2 um pin-access
-  window, on 28 nets.
+- Setup at SS in `func`, -10.2 ps on 2 endpoints. The one
+  `core.right_side.side_odd` register feeds every unit of the right side, and
+  13 buffers carry it there (about 450 ps of the 820 ps path). Its clock also
+  arrives 60 ps after the capture register's, which comes through a clock
+  gate. The routed
+  database read -5.2 ps before the ECO stage in the flow's view, and the
+  stage's repair of the two endpoints did not hold after its route. The RTL
+  stays frozen for this release, and the tree step was left as it is.
+- Clock-net slew at SS, 28 pins over 45 ps. 27 of them are the inputs of the
+  leaf buffers on the four nets `clknet_2_*_0_core_clk` of the tree builder
+  (45.1 to 57.5 ps), each of which reaches 8 to 10 leaf buffers over up to
+  99 um of wire. The last is `cts_clock_split_0`, which the clock split placed
+  beside the two registers that it serves, 47 um from its source net.
+- Clock trunks: 36.8 um of trunk wire below M6 outside the 2 um pin-access
+  window, on 21 nets, each a detailed-route escape of a few um beside a pin.
 - Scan re-stitch: the hop into each chain's fixed last flop can come from the
   earliest clock leaf (design review C7); the hold repair pads it.
-- Views: `make views` ran on this run's ECO database; no release views
-  exist, since there is no release.
 - Sign-off's drc ran on its default sample of 107 of the die's 532 windows.
 - Two mutants survive the bench: both are clock-gate faults inside the design
   that no port shows, and the bench may not reach inside the design
