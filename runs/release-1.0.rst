@@ -8,7 +8,7 @@ tree pass it has two changes in the flow and none in the RTL:
 
 * The ECO stage bars BUFx2 and BUFx3 from its repair, leaves the clock
   drivers as the tree step built them, and routes every net again on its old
-  guides (runs/tree-pass.rst, section "ECO stage trial").
+  guides (tree pass record, section "ECO stage trial").
 * The global route keeps the trunk nets on their direct paths. The trunk nets
   are routed alone in a session of their own (``flow/trunk_guides.tcl``), and
   after the full route each trunk net that came out more than 8 um and 10%
