@@ -66,15 +66,14 @@ It installs what it needs, runs the reference-model tests, the four-state
 Icarus run, `signoff run signoff/polar_decoder.toml --only
 lock,design,bench,coverage,mutants`, the flow
 through global placement, the floorplan and scan check, and `signoff run
---early` on the placed database in both modes. It took 27 minutes on 15 cores
-from a clean clone of commit `a8fb373`. The flow sets the time: synthesis 2
-minutes, floorplan 2.5, global placement 10, placement repair 3.3, detailed
-placement 3.3, then the placed report, the floorplan check and the early
-sign-off about 5. The function checks (model, four-state run, bench, coverage
-and mutants, about 4 minutes) run beside it, so they add nothing. The global
-placement is timing-driven, and its resizer runs at several of its overflow
-steps (two full repair tables in its log); how much of the 10 minutes that
-takes was not measured.
+--early` on the placed database in both modes. It took 18 minutes (1,074 s)
+on 15 cores from a clean clone of commit `e3d545c`. The flow sets the time:
+synthesis 1.4 minutes, floorplan about 1.5, global placement 6.9, placement
+repair 2.5, detailed placement 2.2, then the placed report, the floorplan check
+and the early sign-off. The function checks (model, four-state run, bench,
+coverage and mutants) run beside it. The global placement is timing-driven,
+and its resizer runs at several of its overflow steps; how much of its time
+that takes was not measured.
 
 | Target | What it does |
 |---|---|
