@@ -68,7 +68,7 @@ lock,design,bench,coverage,mutants`, the flow
 through global placement, the floorplan and scan check, and `signoff run
 --early` on the placed database in both modes. It took 18 minutes (1,074 s)
 on 15 cores from a clean clone of commit `e3d545c`. The flow sets the time:
-synthesis 1.4 minutes, floorplan about 1.5, global placement 6.9, placement
+synthesis 1.4 minutes, floorplan and power grid 1.1, global placement 6.9, placement
 repair 2.5, detailed placement 2.2, then the placed report, the floorplan check
 and the early sign-off. The function checks (model, four-state run, bench,
 coverage and mutants) run beside it. The global placement is timing-driven,
