@@ -484,6 +484,14 @@ detailed-route violations) lie in the clock tree and the flow, not in the RTL.
 After the freeze an RTL change needs a reason from a report, a review or a
 failing test.
 
+One change has been made since, for the release 1.0 sign-off's only setup
+miss (release 1.0 record, section "Results"): the register that selects the
+even or odd group of a read permutation (``side_odd``) drove the selects of all
+384 bits across the side through 13 buffers, about 450 ps, and missed setup at
+SS by 10.2 ps. Each read permutation now holds eight copies of it, one for
+each 48-bit slice of the word, with a keep attribute so that synthesis does
+not merge them. The function is unchanged; 14 flops are added.
+
 Macro row
 ~~~~~~~~~
 
@@ -633,20 +641,36 @@ The flow builds the tree in these steps, in this order:
 3. The port's repeater, which the tree step's clock-net repair leaves part way
    to the root, moves to the port, with a second one half way where it would
    drive more than 70 um, so that the port's driving cell drives no long wire.
-4. Each clock gate and each leaf buffer of free registers is a branch. The
+4. A net of the tree that drives other clock cells (buffers, inverters, clock
+   gates), one of whose inputs is over 40 ps at SS in the placement estimate,
+   splits in two halves across the longer side of its loads' box. The half
+   further from the driver moves to a copy of the driver, driven from the
+   driver's own input net, so that no load changes its depth. The copy stands
+   a quarter or half of the way from the driver to its half's centre, and the
+   driver stays or moves a quarter of the way to its own half's centre,
+   whichever of the four gives the lowest worst input slew over the parent net
+   and both halves, since both moves lengthen the parent net. In the
+   release 1.0 run the four level-2 nets of ``core_clk`` each drove 8 to 10
+   leaf buffers over up to 99 um from one ``BUFx16f`` and held 27 of the 28
+   clock-net pins over 45 ps at SS (release 1.0 record, section "Results").
+5. Each clock gate and each leaf buffer of free registers is a branch. The
    tree step's own delay buffers are taken out, and a branch that ends more
    than 30 ps before the latest one moves onto a ``BUFx12f`` stage shared
    with the early branches of its net within 30 um, up to six times.
-5. Register clock pins (not those of the clock gates) over 40 ps at SS in the
+6. Register clock pins (not those of the clock gates) over 40 ps at SS in the
    placement estimate move to a ``BUFx8`` of their own, one for each group of
    them within 30 um. The buffer
    is the leaf buffer's sibling on its parent net where the group's centre
    lies within 10 um of the box of that net's pins, so that the registers keep
-   their depth; else it hangs below the leaf buffer.
-6. The macro clock pins join the tree beside their nearest clock gate, on a
+   their depth; else it hangs below the leaf buffer. Where its group lies more
+   than 10 um outside the box of the leaf net's remaining loads (or the leaf
+   buffer, if none remain), it stands half way between that box's edge and the
+   group, so that neither the leaf net nor the new net stretches across the
+   whole distance.
+7. The macro clock pins join the tree beside their nearest clock gate, on a
    chain of buffers that grows until the pin's arrival is no more than 10 ps
    ahead of the registers' mean arrival.
-7. The scan chains are re-stitched by clock arrival, after every step that
+8. The scan chains are re-stitched by clock arrival, after every step that
    changes an arrival.
 
 Insertion estimate

@@ -9,7 +9,8 @@
 # each group fits the diameter. Where the leaf net's driver is a buffer and the group's centre
 # lies within the reach of the parent net's box, the new buffer is the leaf buffer's sibling,
 # driven from the same net, so that the moved registers keep their depth in the tree. Else, and
-# behind a clock gate, it goes below the leaf net's driver, one stage deeper. A first version
+# behind a clock gate, it goes below the leaf net's driver, one stage deeper, and no further than
+# the reach outside the box of the leaf net's other pins. A first version
 # took all the slow pins of a net onto one sibling: a group spanned 99 um, and a sibling 60 um
 # outside its parent net stretched that trunk net to 114 um and 129 ps of slew.
 # Items in groups whose box fits the diameter (dbu), by halves across the longer side. Each item
@@ -71,6 +72,27 @@ proc ::split_slow_clock_pins {limit buffer prefix {diameter 30} {reach 10}} {
                 [expr {[tcl::mathfunc::max {*}$pxs] + $reach_dbu}] \
                 [expr {[tcl::mathfunc::max {*}$pys] + $reach_dbu}]]
         }
+        # Box of the leaf net's real loads that stay on it, or its driver where none stays. A new
+        # buffer below the leaf net's driver whose group lies further than the reach outside it
+        # goes half way between the box's edge and the group: in the release 1.0 run one stood
+        # beside its two registers, 47 um from the leaf net, and its input saw 56.9 ps at SS, and
+        # at the box's edge a trial's buffer drove 69 um to its registers (60.5 ps).
+        set slow_iterms [lmap pair $all_pairs {lindex $pair 3}]
+        set kept_xs {}
+        set kept_ys {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [lsearch -exact $slow_iterms $iterm] < 0
+                && ![string match clkload* [[$iterm getInst] getName]]} {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend kept_xs $x
+                lappend kept_ys $y
+            }
+        }
+        if {![llength $kept_xs] && $driver ne ""} {
+            lassign [$driver getLocation] x y
+            lappend kept_xs $x
+            lappend kept_ys $y
+        }
         foreach pairs [::location_groups $all_pairs [expr {round($diameter * $units)}]] {
             set iterms [lmap pair $pairs {lindex $pair 3}]
             set sum_x 0
@@ -91,6 +113,14 @@ proc ::split_slow_clock_pins {limit buffer prefix {diameter 30} {reach 10}} {
                 set source $parent
                 set kind "beside [$driver getName]"
                 incr siblings
+            } elseif {[llength $kept_xs]} {
+                set reach_dbu [expr {round($reach * $units)}]
+                set edge_x [expr {min(max($x, [tcl::mathfunc::min {*}$kept_xs] - $reach_dbu),
+                    [tcl::mathfunc::max {*}$kept_xs] + $reach_dbu)}]
+                set edge_y [expr {min(max($y, [tcl::mathfunc::min {*}$kept_ys] - $reach_dbu),
+                    [tcl::mathfunc::max {*}$kept_ys] + $reach_dbu)}]
+                set x [expr {($x + $edge_x) / 2}]
+                set y [expr {($y + $edge_y) / 2}]
             }
             set cell [odb::dbInst_create $block $master $new_name]
             $cell setLocation $x $y
@@ -111,6 +141,158 @@ proc ::split_slow_clock_pins {limit buffer prefix {diameter 30} {reach 10}} {
         global_connect
     }
     utl::info FLW 964 "clock split: $index new leaf buffers, $siblings of them siblings of the leaf buffer"
+    return $index
+}
+
+# Tree nets: where a buffer of the tree drives other clock cells (buffers, inverters, clock gates)
+# and one of their inputs is over the limit, the net's loads are split in two halves across the
+# longer side of their box, and the half whose centre lies further from the driver moves to a
+# copy of the driver, driven from the same net as the driver, so that no load changes its depth
+# in the tree. In the release 1.0 run the four level-2 nets of core_clk each drove 8 to 10 leaf
+# buffers over up to 99 um from one BUFx16f (34 fF, 38 to 43 ps at the driver) and held 27 of
+# the 28 clock-net pins over 45 ps at SS; larger drivers had not helped, since the wire itself
+# sets the far end's slew.
+# The copy stands part of the way from the driver to its half's centre, and the driver may move
+# part of the way to its own half's centre. Both lengthen the parent net, so each pair of
+# fractions in the list is tried and the one with the lowest worst input slew over the parent
+# net and both halves is kept. In a trial on the release 1.0 placement a copy at its half's
+# centre slowed the parent net to 64 ps, and one half way, with the driver in place, to 45.2 ps,
+# while the driver's own half still reached 47 um (52.6 ps). Run with placement parasitics,
+# before the branches are balanced, which absorbs the small change in arrival.
+#   limit   slew at an input in ps (the larger of the loaded corners), above which its net splits
+#   prefix  names of the new buffers and nets, with a number appended
+#   moves   pairs of fractions, the copy's and the driver's, to try
+# Worst input slew in ps over the pins that the named nets drive
+proc ::clock_net_worst_slew {names} {
+    set worst 0.0
+    foreach name $names {
+        foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+        }
+    }
+    return $worst
+}
+
+proc ::split_slow_tree_nets {limit prefix {moves {{0.25 0} {0.5 0} {0.25 0.25} {0.5 0.25}}}} {
+    set block [ord::get_db_block]
+    set units [expr {double([$block getDbUnitsPerMicron])}]
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|INV|CKINV|ICG)} $master]} {
+            continue
+        }
+        set pin_name [expr {[string match ICG* $master] ? "CLK" : "A"}]
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
+            continue
+        }
+        set slew [get_property [get_pins "[$inst getName]/$pin_name"] slew_max]
+        if {$slew > $limit} {
+            dict set nets [[$iterm getNet] getName] 1
+        }
+    }
+    set index 0
+    foreach name [lsort [dict keys $nets]] {
+        set net [$block findNet $name]
+        set driver ""
+        set loads {}
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal]} {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend loads [list $x $y $iterm]
+                set load_master [[$iterm getInst] getMaster]
+                incr registers [expr {[$load_master isSequential] && ![string match ICG* [$load_master getName]]}]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            utl::warn FLW 976 "clock tree split: $name has a slow input but no buffer driving it, not split"
+            continue
+        }
+        # The copy loads the driver's input net, which must have a buffer of its own to take it
+        set source [[$driver findITerm A] getNet]
+        set source_driver ""
+        foreach iterm [$source getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set source_driver [$iterm getInst]
+            }
+        }
+        if {$source_driver eq "" || ![string match BUF* [[$source_driver getMaster] getName]]} {
+            utl::warn FLW 976 "clock tree split: $name has a slow input, but [$driver getName] is driven by no buffer, not split"
+            continue
+        }
+        if {$registers || [llength $loads] < 4} {
+            # Register pins are split by ::split_slow_clock_pins, and a net of two or three
+            # loads is a repeater chain, not a fan-out
+            continue
+        }
+        set xs [lmap load $loads {lindex $load 0}]
+        set ys [lmap load $loads {lindex $load 1}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set sorted [lsort -integer -index $axis $loads]
+        set half [expr {[llength $sorted] / 2}]
+        lassign [$driver getLocation] driver_x driver_y
+        set halves {}
+        foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+            set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap l $part {lindex $l 0}]]] / [llength $part])}]
+            set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap l $part {lindex $l 1}]]] / [llength $part])}]
+            lappend halves [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $part]
+        }
+        set halves [lsort -real -index 0 $halves]
+        lassign [lindex $halves 0] near_distance near_x near_y
+        lassign [lindex $halves end] far_distance far_x far_y part
+        set copy [odb::dbInst_create $block [$driver getMaster] ${prefix}_$index]
+        $copy setLocation $driver_x $driver_y
+        $copy setPlacementStatus PLACED
+        set copy_net [odb::dbNet_create $block ${prefix}_net_$index]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $source
+        [$copy getFirstOutput] connect $copy_net
+        foreach load $part {
+            set iterm [lindex $load 2]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+
+        # Positions
+        set best ""
+        foreach move $moves {
+            lassign $move copy_part driver_part
+            $copy setLocation [expr {round($driver_x + $copy_part * ($far_x - $driver_x))}] \
+                [expr {round($driver_y + $copy_part * ($far_y - $driver_y))}]
+            $driver setLocation [expr {round($driver_x + $driver_part * ($near_x - $driver_x))}] \
+                [expr {round($driver_y + $driver_part * ($near_y - $driver_y))}]
+            estimate_parasitics -placement
+            sta::delays_invalid
+            set worst [::clock_net_worst_slew [list [$source getName] $name [$copy_net getName]]]
+            if {$best eq "" || $worst < [lindex $best 0]} {
+                set best [list $worst $copy_part $driver_part]
+            }
+        }
+        lassign $best worst copy_part driver_part
+        $copy setLocation [expr {round($driver_x + $copy_part * ($far_x - $driver_x))}] \
+            [expr {round($driver_y + $copy_part * ($far_y - $driver_y))}]
+        $driver setLocation [expr {round($driver_x + $driver_part * ($near_x - $driver_x))}] \
+            [expr {round($driver_y + $driver_part * ($near_y - $driver_y))}]
+        utl::info FLW 977 [format "clock tree split: %s, %d of %d loads onto %s at %.1f um from %s, which moves %.1f um, worst input %.1f ps" \
+            $name [llength $part] [llength $loads] ${prefix}_$index [expr {$copy_part * $far_distance / $units}] \
+            [$driver getName] [expr {$driver_part * $near_distance / $units}] $worst]
+        if {$worst > $limit} {
+            utl::warn FLW 979 [format "clock tree split: %s still has an input at %.1f ps" $name $worst]
+        }
+        incr index
+    }
+    if {$index} {
+        global_connect
+    }
+    utl::info FLW 978 "clock tree split: $index tree nets split"
     return $index
 }
 

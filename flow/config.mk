@@ -34,7 +34,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 20
-export SETUP_SLACK_MARGIN = 0
+# Setup is repaired to 15 ps in the floorplan, tree and global-route steps: in the release 1.0
+# run the global route ended at +0.3 ps, the routed database read -5.2 ps and the ECO stage
+# -10.2 ps, as sign-off did
+export SETUP_SLACK_MARGIN = 15
 
 # Floorplan: outline, macros and pins come from flow/floorplan.py
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl

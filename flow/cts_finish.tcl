@@ -16,6 +16,16 @@ source $::env(FLOW_SDC)
 ::move_clock_port_buffers {core_clk apb_pclk}
 estimate_parasitics -placement
 
+# Tree nets with a clock-cell input over 40 ps at SS here split in halves onto a copy of their
+# driver (flow/clock_split.tcl), ahead of the balancing, which then reads their arrivals
+::split_slow_tree_nets 40 cts_tree_split
+# The timer kept the old slews of nets that lost loads to a new buffer until its delays were
+# invalidated: a trial on the release 1.0 tree read 34 slow pins before and after the split
+# without it, and 4 with it, as a fresh session on the saved database did. (Telling it that the
+# network changed dropped the clocks instead.)
+estimate_parasitics -placement
+sta::delays_invalid
+
 # Branches of the core_clk tree balanced by stage buffers (flow/clock_trunk.tcl)
 ::balance_clock_trunk
 
@@ -27,6 +37,7 @@ estimate_parasitics -placement
 ::split_slow_clock_pins 40 BUFx8_ASAP7_75t_SL cts_clock_split
 detailed_placement
 estimate_parasitics -placement
+sta::delays_invalid
 
 # Macro clock pins onto chains beside their nearest clock gate, once no later step rewires the
 # gates' nets, then matched to the registers' mean arrival

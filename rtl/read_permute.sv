@@ -29,8 +29,9 @@ module read_permute #(
   localparam int HALVES = 32 / P;
   localparam int QUARTERS = 64 / P;
   localparam int GROUPS = P / 4;
+  localparam int COPIES = 8;
+  localparam int SLICE = 384 / COPIES;
 
-  logic                side_odd;
   logic [383:0]        side_data;
   logic [6*HALVES-1:0] within_select;
   logic [QUARTERS-1:0] cross_select;
@@ -47,16 +48,24 @@ module read_permute #(
     insert_zero = ((value >> position) << (position + 1)) | (value & ((1 << position) - 1));
   endfunction
 
-  // group of the data register in use
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      side_odd <= 1'b0;
-    end else if (read_valid) begin
-      side_odd <= read_odd;
-    end
-  end
+  // Group of the data register in use, one register copy for each 48-bit slice of the word.
+  // A single register selected all 384 bits through a buffer tree across the side (13 buffers,
+  // about 450 ps, on the worst setup path at SS in the release 1.0 sign-off), so each slice has
+  // a copy that placement can put beside its multiplexers. The keep attribute stops synthesis
+  // from merging the equal registers.
+  for (genvar s = 0; s < COPIES; s++) begin : slice
+    logic side_odd;
 
-  assign side_data = side_odd ? odd_data : even_data;
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset) begin
+        side_odd <= 1'b0;
+      end else if (read_valid) begin
+        side_odd <= read_odd;
+      end
+    end
+
+    assign side_data[SLICE*s +: SLICE] = side_odd ? odd_data[SLICE*s +: SLICE] : even_data[SLICE*s +: SLICE];
+  end
 
   // lane selects, decoded one cycle ahead
   always_ff @(posedge clk) begin
