@@ -15,7 +15,11 @@ pass. For the grid that review came after its first run, the closure pass;
 the other two changes have had no full run yet. C4 to C9 come from a review of
 the clock tree steps of commit ``3561002`` (gate copies, branch balancing,
 grouped split, port repeater), made with the files and read-only queries on
-that commit's tree-step database of the clock split trial.
+that commit's tree-step database of the clock split trial. C10 to C16 come
+from a review of the tree-net split, the split buffer's placement and the
+``side_odd`` copies, made with the files, read-only queries on a tree-step
+trial on the release 1.0 placement, and Yosys and a bounded SAT check on the
+read permutation alone, before the full run of commit ``e9e250f``.
 
 A row's state became covered when its test or run passed, in the runs recorded
 under ``runs/`` and the bench of the same commit. Sections named below
@@ -342,3 +346,75 @@ are those of "Polar decoder specification" unless the interface document,
        database (commit ``888b0f3``).
      - the tree step's log
      - fixed
+   * - C10
+     - A split buffer below a leaf buffer was held within 10 um of the box
+       of the leaf net's other pins, and that box held the leaf buffer and a
+       dummy load only where every register had moved. In the trial
+       ``cts_clock_split_7`` stood 10 um from ``clkbuf_leaf_7_core_clk_regs``
+       and ran 68.9 um to its four registers (``output_buffer.beat[1..3]``,
+       ``out_last``), which read 60.1 to 60.5 ps at SS in the estimate.
+     - high
+     - Dummy loads are left out of the box, the leaf buffer stands for it
+       where no load remains, and a far group's buffer stands half way
+       between the box's edge and the group (commit ``e9e250f``).
+     - tree-step trial on the release 1.0 placement (0 register pins over
+       45 ps); full run of ``e9e250f``
+     - fixed on the tree step
+   * - C11
+     - A copy half way to its half's centre lengthened the parent net.
+       ``clknet_1_1_0_core_clk`` went from 21.5 to 22.2 ps at its loads to
+       39.7 to 45.2 ps, and ``cts_tree_split_4/A`` read 45.2 ps. Nothing
+       checked the parent net after the split.
+     - medium
+     - Each split tries four positions of the copy and the driver and keeps
+       the one with the lowest worst input slew over the parent net and both
+       halves, with a warning where it stays over 40 ps (commit ``e9e250f``).
+     - same trial (worst tree-net input 45.3 ps, at a leaf buffer)
+     - fixed on the tree step
+   * - C12
+     - The half that stays on the driver can still reach far. On
+       ``clknet_2_3_0_core_clk`` the driver stood at the east end of its own
+       half (x 145.4 to 190.1 um), and three leaf buffers read 46.8 to
+       52.6 ps.
+     - medium
+     - The position search of C11 may move the driver a quarter of the way to
+       its own half's centre (7.7 um on that net in the trial).
+     - same trial (45.3 ps at ``clkbuf_leaf_10_core_clk/A``)
+     - open until the routed figure of the full run
+   * - C13
+     - The specification put the copy at its half's centre, where the code
+       placed it half way.
+     - low
+     - Text corrected with the position search.
+     - the specification, section "Building and balancing"
+     - fixed
+   * - C14
+     - The setup margin's comment placed the lost slack in sign-off, where
+       the logs put it in the detailed route (+0.3 to -5.2 ps) and the ECO
+       stage (to -10.2 ps). The margin does not reach the ECO stage, which
+       repairs to 3 ps.
+     - low
+     - Comment corrected. The 15 ps covers the 10.5 ps lost.
+     - full run of ``e9e250f``
+     - fixed
+   * - C15
+     - The two splits of the free registers' trunk nets
+       (``clknet_1_*__leaf_core_clk_regs``) end up in series with balancing
+       stages.
+     - low
+     - None: their pins read 12.5 to 33 ps, and the stages would add that
+       delay anyway.
+     - same trial
+     - no change
+   * - C16
+     - No fault in the ``side_odd`` copies: same reset, enable and data, the
+       slices cover bits 0 to 383 once, eight flops survive Yosys with the
+       keep attribute (one without it), and a six-cycle SAT check from the all-zero state
+       found the old and new modules equal on every output. The capture
+       clock's early arrival through the permute gate, the other cause of
+       the release 1.0 miss, is not addressed.
+     - low
+     - None. Setup on the ``slice[*].side_odd`` paths is read in the full
+       run.
+     - full run of ``e9e250f``
+     - open until that run
