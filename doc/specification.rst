@@ -672,6 +672,16 @@ The flow builds the tree in these steps, in this order:
    ahead of the registers' mean arrival.
 8. The scan chains are re-stitched by clock arrival, after every step that
    changes an arrival.
+9. After the tree step's timing repair, every cell with a pin on a trunk net
+   that stands within 1 um of a crossing of an M6 strap pair and an M7 strap
+   pair moves 1 um clear of the M7 pair. Under such a crossing the pin's
+   routing cell has no M6 or M7 track in any direction, and the global router
+   spent its 30 extra iterations there at a usage of 200 against a capacity
+   of 13 to 22 (the stop_unit gates' nets at y = 26.2 um in the stopped run
+   of commit ``e9e250f`` and in its trial, one cell beside
+   ``core.right_side.group[4].permute_gate`` in the routed pass). On the
+   trial's tree-step database 66 cells moved at a 0.6 um margin, and after
+   legalization 3 stood within 0.3 um of a pair again, hence the 1 um.
 
 Insertion estimate
 ~~~~~~~~~~~~~~~~~~

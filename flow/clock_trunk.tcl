@@ -280,3 +280,110 @@ proc ::balance_clock_trunk {} {
         utl::warn FLW 944 "clock trunk: $early branches still end more than $window ps before the latest"
     }
 }
+
+# Trunk nets route on M6 and M7 only. Where a cell with a trunk net's pin stands under a
+# crossing of an M6 strap pair and an M7 strap pair, the routing cell of that pin has no M6 or
+# M7 track in any direction, and the global router sat on it for 30 extra iterations at a usage
+# of 200 (the stop_unit gates' nets at y = 26.2 um in a trial of e9e250f, beside
+# core.right_side.group[4].permute_gate in the routed pass). Such a cell moves off the M7 strap
+# pair by margin um, to be legalized by the next detailed placement.
+proc ::clear_trunk_strap_crossings {{margin 1.0}} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set margin_dbu [expr {round($margin * $units)}]
+
+    # Strap boxes on M6 and M7
+    set m6 {}
+    set m7 {}
+    foreach name {VDD VSS} {
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    continue
+                }
+                set layer [[$box getTechLayer] getName]
+                set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                if {$layer eq "M6"} {
+                    lappend m6 $rect
+                } elseif {$layer eq "M7"} {
+                    lappend m7 $rect
+                }
+            }
+        }
+    }
+
+    # Cells on trunk nets: clock nets that reach no register or macro clock pin
+    set cells [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+            continue
+        }
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isInputSignal] && ([$master isBlock] ||
+                ([$master isSequential] && ![string match ICG* [$master getName]]))} {
+                set leaf 1
+                break
+            }
+        }
+        if {!$leaf} {
+            foreach iterm [$net getITerms] {
+                dict set cells [[$iterm getInst] getName] [$iterm getInst]
+            }
+        }
+    }
+
+    set moved 0
+    dict for {name inst} $cells {
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $margin_dbu}]
+        set y0 [expr {[$box yMin] - $margin_dbu}]
+        set x1 [expr {[$box xMax] + $margin_dbu}]
+        set y1 [expr {[$box yMax] + $margin_dbu}]
+        set under_m6 0
+        foreach rect $m6 {
+            lassign $rect a b c d
+            if {$a < $x1 && $c > $x0 && $b < $y1 && $d > $y0} {
+                set under_m6 1
+                break
+            }
+        }
+        if {!$under_m6} {
+            continue
+        }
+        # The M7 pair under the cell: its two straps' joint x extent
+        set left ""
+        set right ""
+        foreach rect $m7 {
+            lassign $rect a b c d
+            if {$a < $x1 && $c > $x0 && $b < $y1 && $d > $y0} {
+                set left [expr {$left eq "" ? $a : min($left, $a)}]
+                set right [expr {$right eq "" ? $c : max($right, $c)}]
+            }
+        }
+        if {$left eq ""} {
+            continue
+        }
+        foreach rect $m7 {
+            lassign $rect a b c d
+            if {$b < $y1 && $d > $y0 && $a < $right + $margin_dbu && $c > $left - $margin_dbu} {
+                set left [expr {min($left, $a)}]
+                set right [expr {max($right, $c)}]
+            }
+        }
+        set width [expr {[$box xMax] - [$box xMin]}]
+        lassign [$inst getLocation] x y
+        if {([$box xMin] + [$box xMax]) / 2 >= ($left + $right) / 2} {
+            set new_x [expr {$right + $margin_dbu}]
+        } else {
+            set new_x [expr {$left - $margin_dbu - $width}]
+        }
+        $inst setLocation $new_x $y
+        utl::info FLW 945 [format "trunk strap crossing: %s moves %.2f um off the M7 straps at x = %.2f um" \
+            $name [expr {abs($new_x - $x) / double($units)}] [expr {$left / double($units)}]]
+        incr moved
+    }
+    utl::info FLW 946 "trunk strap crossing: $moved cells moved"
+    return $moved
+}

@@ -45,6 +45,11 @@ dict for {name guides} $own {
     set full_length [trunk_run_length $full {M6 M7}]
     set own_low [trunk_run_length $guides {M2 M3 M4 M5}]
     set full_low [trunk_run_length $full {M2 M3 M4 M5}]
+    # Own guides with more runs below M6 are never taken: in a trial the own pass put
+    # clknet_leaf_1_core_clk below M6 (45.0 um), where the full route had it on M6 and M7.
+    if {$own_low > $full_low} {
+        continue
+    }
     if {($full_length <= $own_length + 8 || $full_length <= 1.1 * $own_length)
         && $full_low <= $own_low} {
         continue
