@@ -11,6 +11,9 @@ from openroad import Design, Tech
 
 UTILIZATION = 0.48
 ASPECT = 1.5
+# The outline that the rule below gave at RTL freeze. It stays fixed after later RTL changes,
+# which would otherwise resize the die (14 added flops gave 271.080 x 180.900 um).
+FROZEN_CORE_UM = (270.918, 180.630)
 DIE_MARGIN_UM = 2.16
 SITE_WIDTH_UM = 0.054
 ROW_HEIGHT_UM = 0.27
@@ -102,6 +105,9 @@ def size():
         width = row_width
     width = math.ceil(width / SITE_WIDTH_UM) * SITE_WIDTH_UM
     height = math.ceil(width / ASPECT / ROW_HEIGHT_UM) * ROW_HEIGHT_UM
+    print(f"floorplan.py: the rule gives a core of {width:.3f} x {height:.3f} um, "
+          f"the frozen outline {FROZEN_CORE_UM[0]:.3f} x {FROZEN_CORE_UM[1]:.3f} um is used")
+    width, height = FROZEN_CORE_UM
     margin = DIE_MARGIN_UM
     utilization = (cell_area + macro_area) / (width * height)
 
