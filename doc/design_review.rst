@@ -358,8 +358,9 @@ are those of "Polar decoder specification" unless the interface document,
        where no load remains, and a far group's buffer stands half way
        between the box's edge and the group (commit ``e9e250f``).
      - tree-step trial on the release 1.0 placement (0 register pins over
-       45 ps); full run of ``e9e250f``
-     - fixed on the tree step
+       45 ps); split pass
+     - open: in the split pass the four half-way buffers' inputs read 60.9
+       to 203.5 ps routed, two of them on a detoured leaf net
    * - C11
      - A copy half way to its half's centre lengthened the parent net.
        ``clknet_1_1_0_core_clk`` went from 21.5 to 22.2 ps at its loads to
@@ -379,8 +380,8 @@ are those of "Polar decoder specification" unless the interface document,
      - medium
      - The position search of C11 may move the driver a quarter of the way to
        its own half's centre (7.7 um on that net in the trial).
-     - same trial (45.3 ps at ``clkbuf_leaf_10_core_clk/A``)
-     - open until the routed figure of the full run
+     - same trial (45.3 ps at ``clkbuf_leaf_10_core_clk/A``); split pass
+     - fixed: no leaf-buffer input over 45 ps routed in the split pass
    * - C13
      - The specification put the copy at its half's centre, where the code
        placed it half way.
@@ -395,7 +396,7 @@ are those of "Polar decoder specification" unless the interface document,
        repairs to 3 ps.
      - low
      - Comment corrected. The 15 ps covers the 10.5 ps lost.
-     - full run of ``e9e250f``
+     - split pass (routed +30.5 ps, after the ECO stage +29.9 ps)
      - fixed
    * - C15
      - The two splits of the free registers' trunk nets
@@ -416,5 +417,5 @@ are those of "Polar decoder specification" unless the interface document,
      - low
      - None. Setup on the ``slice[*].side_odd`` paths is read in the full
        run.
-     - full run of ``e9e250f``
-     - open until that run
+     - split pass (commit ``e1d6306``)
+     - covered: setup +29.9 ps at SS

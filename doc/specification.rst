@@ -681,7 +681,10 @@ The flow builds the tree in these steps, in this order:
    of commit ``e9e250f`` and in its trial, one cell beside
    ``core.right_side.group[4].permute_gate`` in the routed pass). On the
    trial's tree-step database 66 cells moved at a 0.6 um margin, and after
-   legalization 3 stood within 0.3 um of a pair again, hence the 1 um.
+   legalization 3 stood within 0.3 um of a pair again, hence the 1 um. In
+   the split pass 115 cells moved and the extra iterations fell from 30 to
+   12, while cells under an M6 pair alone still showed the usage of 200, so
+   the crossing is not the whole cause.
 
 Insertion estimate
 ~~~~~~~~~~~~~~~~~~

@@ -152,3 +152,14 @@ standard-cell area without the macros. Figures marked "flow view" are the flow's
      - 0
      - 0 before and after the ECO stage; drc pass
      - 10,308
+   * - `split-pass <split-pass.rst>`_
+     - e1d6306, clean checkout (e9e250f stopped at global route)
+     - ``make signoff``: ECO stage, GDS, full sign-off (``SIGNOFF FAIL``:
+       slack fails only on the stale pending row; clocks, electrical on two
+       split buffers at 200 ps; goals on the die area), views
+     - +29.9
+     - 0
+     - +9.6
+     - 0
+     - 0 before and after the ECO stage; drc pass
+     - 10,397

@@ -28,33 +28,46 @@ access) fail. Each miss stands in `signoff/pending` with its cause. The RTL is
 frozen (specification, "RTL freeze"): P = 32, core 270.918 x 180.630 um, die
 275.238 x 184.950 um.
 
+The latest full run is the [split pass](runs/split-pass.rst), `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit `e1d6306` (2 hours
+28 minutes). It added eight register copies of `side_odd` to each read
+permutation (the one RTL change since the freeze, with its reason in the
+specification), a split of slow tree nets, and a move of trunk-net cells off
+the M6/M7 strap crossings. Setup is met there (+29.9 ps at SS, hold +9.6 ps),
+but it ended `SIGNOFF FAIL` on clocks and electrical, because two split buffers
+behind a detoured leaf net see 200 ps, and on the die-area goal, because the
+floorplan resized the core to the larger netlist. The floorplan keeps the
+frozen outline from the next commit on, which has had no full run. Release 1.0
+stays the handed-off database until a run passes.
+
 ## Targets and results
 
-Figures from the release run (commit `17c9f04`) unless the row names another.
+Figures from the release run (commit `17c9f04`) unless the row names another,
+and from the split pass (commit `e1d6306`) in the last column.
 
-| Target | Limit | Measured |
-|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, with OCV, aging and uncertainty | 909 ps | setup -10.2 ps on 2 of 22,873 endpoints (func, SS; missed, in `signoff/pending`); +134.9 ps at TT, +188.7 ps at FF; shift +744.7 ps |
-| Hold at FF | 0 ps | +6.3 ps in both modes; reset removal +18.0 ps in shift at FF |
-| Iteration time, N = 512, P = 32 | 324 cycles | 269 cycles (`bench_iteration_cycles`) |
-| Size, buffers and ties aside | about 50,000 (check: 150,000) | 43,463 logic cells, 46,381 after synthesis, 69,136 placed after the flow |
-| Starting utilization, synthesized cells and macros over the core | 48% | 47.99% (`make utilization`); 49.66% at the floorplan with the scan flops, 55.65% routed |
-| Outline | 3:2, long side east-west | core 270.918 x 180.630 um (48,935.9 um2), die 275.238 x 184.950 um (50,905.3 um2) |
-| Global-route overflow | none | 0 |
-| Detailed-route violations | none | 0 (before and after the ECO stage) |
-| LVS, DRC | sign-off checks | pass (in the second sign-off, without the stale pending rows) |
-| Scan shift through every chain | 9 chains, pattern after exactly each length | 8 x 1,301 or 1,302 flops on `core_clk` and 90 on `apb_pclk`, 0 wrong bits (`make scan-shift`) |
-| Crossings, structure, equivalence, RTL comparison, gate-level bench | sign-off checks | pass |
-| SLVT share | 35% of cells | 7.6% (`make vt-share`) |
-| Clock insertion and skew at SS with aging | 350 ps, 80 ps | 317.7 ps, 50.0 ps, extracted (`make clock-report`) |
-| Clock slew | 45 ps on clock nets at SS, at register clock pins at TT | TT register pins 37.8 ps (sign-off `clocks`); SS clock nets 28 pins over, 57.5 ps (missed, in `signoff/pending`) |
-| Clock trunks on M6 and M7 only | no trunk below M6 outside pin access | 36.8 um on 21 trunk nets, against 7,747.5 um on M6 and M7 (`make clock-layers`; missed, in `signoff/pending`) |
-| Maximum transition | 90 ps | 0 pins over at every corner, worst 85.9 ps at SS |
-| Static IR drop | 2% per rail | 1.23% VDD, 1.18% VSS |
-| Power of the workload at TT | none set | 98.8 mW, 74.2 mW of it in the macros (estimate: typical-only SRAM model) |
-| Bench coverage | 90% lines and branches | 100% lines, 99.65% branches |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 control |
-| Views and their check | abstract and models within 2% of the block's timing | built from the ECO database; check passed |
+| Target | Limit | Measured | Split pass |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, with OCV, aging and uncertainty | 909 ps | setup -10.2 ps on 2 of 22,873 endpoints (func, SS; missed, in `signoff/pending`); +134.9 ps at TT, +188.7 ps at FF; shift +744.7 ps | +29.9 ps at SS |
+| Hold at FF | 0 ps | +6.3 ps in both modes; reset removal +18.0 ps in shift at FF | +9.6 ps |
+| Iteration time, N = 512, P = 32 | 324 cycles | 269 cycles (`bench_iteration_cycles`) | 269 cycles |
+| Size, buffers and ties aside | about 50,000 (check: 150,000) | 43,463 logic cells, 46,381 after synthesis, 69,136 placed after the flow | 46,561 after synthesis |
+| Starting utilization, synthesized cells and macros over the core | 48% | 47.99% (`make utilization`); 49.66% at the floorplan with the scan flops, 55.65% routed | 47.95% |
+| Outline | 3:2, long side east-west | core 270.918 x 180.630 um (48,935.9 um2), die 275.238 x 184.950 um (50,905.3 um2) | core 271.080 x 180.900 um, die 51,009.6 um2 (missed, in `signoff/pending`) |
+| Global-route overflow | none | 0 | 0 |
+| Detailed-route violations | none | 0 (before and after the ECO stage) | 0 (before and after the ECO stage) |
+| LVS, DRC | sign-off checks | pass (in the second sign-off, without the stale pending rows) | pass |
+| Scan shift through every chain | 9 chains, pattern after exactly each length | 8 x 1,301 or 1,302 flops on `core_clk` and 90 on `apb_pclk`, 0 wrong bits (`make scan-shift`) | 9 chains, 10,519 flops, 0 wrong bits |
+| Crossings, structure, equivalence, RTL comparison, gate-level bench | sign-off checks | pass | pass |
+| SLVT share | 35% of cells | 7.6% (`make vt-share`) | 9.1% |
+| Clock insertion and skew at SS with aging | 350 ps, 80 ps | 317.7 ps, 50.0 ps, extracted (`make clock-report`) | 388.8 ps, 117.0 ps (missed, in `signoff/pending`) |
+| Clock slew | 45 ps on clock nets at SS, at register clock pins at TT | TT register pins 37.8 ps (sign-off `clocks`); SS clock nets 28 pins over, 57.5 ps (missed, in `signoff/pending`) | TT register pins 188.3 ps, 19 over; SS clock nets 31 over, 203.5 ps (missed) |
+| Clock trunks on M6 and M7 only | no trunk below M6 outside pin access | 36.8 um on 21 trunk nets, against 7,747.5 um on M6 and M7 (`make clock-layers`; missed, in `signoff/pending`) | 46.4 um on 33 trunk nets (missed) |
+| Maximum transition | 90 ps | 0 pins over at every corner, worst 85.9 ps at SS | 9 pins over at SS, worst 203.5 ps (missed) |
+| Static IR drop | 2% per rail | 1.23% VDD, 1.18% VSS | pass (sign-off `ir`) |
+| Power of the workload at TT | none set | 98.8 mW, 74.2 mW of it in the macros (estimate: typical-only SRAM model) | 99.6 mW |
+| Bench coverage | 90% lines and branches | 100% lines, 99.65% branches | pass |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 control | pass, the same 2 survivors |
+| Views and their check | abstract and models within 2% of the block's timing | built from the ECO database; check passed | built; check passed |
 
 ## Using the repository
 
@@ -115,23 +128,28 @@ is ASAP7 as installed with the flow.
 ## Open
 
 Misses stand in `signoff/pending` with their figures and causes, and the
-[release record](runs/release-1.0.rst) gives each one.
+[release record](runs/release-1.0.rst) and the [split pass
+record](runs/split-pass.rst) give each one.
 
-- Setup at SS in `func`, -10.2 ps on 2 endpoints. The one
-  `core.right_side.side_odd` register feeds every unit of the right side, and
-  13 buffers carry it there (about 450 ps of the 820 ps path). Its clock also
-  arrives 60 ps after the capture register's, which comes through a clock
-  gate. The routed
-  database read -5.2 ps before the ECO stage in the flow's view, and the
-  stage's repair of the two endpoints did not hold after its route. The RTL
-  stays frozen for this release, and the tree step was left as it is.
-- Clock-net slew at SS, 28 pins over 45 ps. 27 of them are the inputs of the
-  leaf buffers on the four nets `clknet_2_*_0_core_clk` of the tree builder
-  (45.1 to 57.5 ps), each of which reaches 8 to 10 leaf buffers over up to
-  99 um of wire. The last is `cts_clock_split_0`, which the clock split placed
-  beside the two registers that it serves, 47 um from its source net.
-- Clock trunks: 36.8 um of trunk wire below M6 outside the 2 um pin-access
-  window, on 21 nets, each a detailed-route escape of a few um beside a pin.
+- Release 1.0: setup at SS in `func`, -10.2 ps on 2 endpoints, at the end of
+  the 13 buffers by which the one `core.right_side.side_odd` register reached
+  every unit of the right side. The split pass met setup with a copy of that
+  register for each 48-bit slice.
+- Split pass: `cts_clock_split_2` and `cts_clock_split_3` see 203.5 and
+  198.4 ps at SS, and the registers behind them up to 188.3 ps at TT, because
+  the global route detoured their leaf net `clknet_leaf_7_core_clk_regs`
+  (187.5 um of guide for pins within 42 x 17 um). They also set its clock
+  insertion (388.8 ps) and skew (117.0 ps). Why the router detoured that net
+  is not found yet.
+- Split pass: the die grew to 51,009.6 um2, since the floorplan sized the core
+  from the netlist. The floorplan keeps the frozen outline from the next
+  commit on (no full run yet).
+- Clock trunks: 46.4 um of trunk wire below M6 outside the 2 um pin-access
+  window in the split pass (36.8 um in release 1.0), each a detailed-route
+  escape of a few um beside a pin.
+- Global route: routing cells at a usage of 200 on trunk nets beside M6 strap
+  pairs; moving trunk cells off the M6/M7 crossings cut the extra iterations
+  from 30 to 12, and the cells under an M6 pair alone are not explained.
 - Scan re-stitch: the hop into each chain's fixed last flop can come from the
   earliest clock leaf (design review C7); the hold repair pads it.
 - Sign-off's drc ran on its default sample of 107 of the die's 532 windows.
