@@ -115,8 +115,13 @@ Sign-off::
   (62 um on M5, 58 on M3, 30 on M2, 16 on M4) for pins within 42 x 17 um. Its
   extracted net holds 27.4 fF and 5.74 kohm of resistance in all, with
   segments of up to 518 ohm. The tree step's estimate, which takes a Steiner
-  tree on M5, had 55.0 ps at worst on the whole tree. Why the router detoured
-  this net was not found in this session.
+  tree on M5, had 55.0 ps at worst on the whole tree. The guide leaves the
+  leaf buffer at (150.5, 64.9) um southward on M5 and M3 down to y = 12 um,
+  crosses east on M2 at y = 12 to 13.7 um, and climbs back on M3 and M5 at
+  x = 174 to 179 um to the register at (179.5, 62.7) and the two split
+  buffers at y = 75 um: about 100 um of it is the loop south, on the thin
+  layers. Why the router found no eastward path between y = 58 and 77 um
+  was not found in this session.
 * ``goals``: ``die_area_um2`` 51,010 against at most 50,906. The floorplan
   sized the core from the synthesized area, which the 14 flops raised, to
   271.080 x 180.900 um. The floorplan now keeps the frozen outline (commit
