@@ -666,7 +666,13 @@ The flow builds the tree in these steps, in this order:
    than 10 um outside the box of the leaf net's remaining loads (or the leaf
    buffer, if none remain), it stands half way between that box's edge and the
    group, so that neither the leaf net nor the new net stretches across the
-   whole distance.
+   whole distance. A leaf net that gets a buffer below it moves its other
+   registers onto buffers too, grouped in the same way, so that it drives
+   clock cells alone and is routed as a trunk net, on the clock layers with
+   the trunk rule. In the split pass ``clknet_leaf_7_core_clk_regs`` kept one
+   register beside three such buffers and was routed with the signals. Its
+   global route looped 50 um south on M2 and M3, and two of the buffers'
+   inputs read about 200 ps at SS (split pass record, section "Results").
 7. The macro clock pins join the tree beside their nearest clock gate, on a
    chain of buffers that grows until the pin's arrival is no more than 10 ps
    ahead of the registers' mean arrival.

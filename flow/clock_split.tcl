@@ -30,6 +30,18 @@ proc ::location_groups {items diameter} {
         [::location_groups [lrange $sorted $half end] $diameter]]
 }
 
+# Mean location (dbu) of the instances of a group's pins
+proc ::group_centre {pairs} {
+    set sum_x 0
+    set sum_y 0
+    foreach pair $pairs {
+        lassign [[[lindex $pair 3] getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $pairs]}] [expr {$sum_y / [llength $pairs]}]]
+}
+
 proc ::split_slow_clock_pins {limit buffer prefix {diameter 30} {reach 10}} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
@@ -77,6 +89,44 @@ proc ::split_slow_clock_pins {limit buffer prefix {diameter 30} {reach 10}} {
         # goes half way between the box's edge and the group: in the release 1.0 run one stood
         # beside its two registers, 47 um from the leaf net, and its input saw 56.9 ps at SS, and
         # at the box's edge a trial's buffer drove 69 um to its registers (60.5 ps).
+        # A leaf net that would drive new buffers below it and registers beside them moves its
+        # other registers onto buffers too, grouped by location in the same way, so that it
+        # drives clock cells alone. The router keeps the clock layers for nets that reach no
+        # register clock pin, and flow/route_layers.tcl gives such nets the trunk rule and
+        # flow/route_finish.tcl their own-pass guides. In the split pass
+        # clknet_leaf_7_core_clk_regs kept one register beside three new buffers; routed with
+        # the signals, its guide ran 50 um south and back on M2 and M3 (187.5 um for pins
+        # within 42 x 17 um), and the two buffers' inputs read 203.5 and 198.4 ps at SS.
+        set diameter_dbu [expr {round($diameter * $units)}]
+        set slow_groups [::location_groups $all_pairs $diameter_dbu]
+        set below 0
+        foreach pairs $slow_groups {
+            lassign [::group_centre $pairs] x y
+            if {$parent eq "" || $x < [lindex $box 0] || $y < [lindex $box 1]
+                || $x > [lindex $box 2] || $y > [lindex $box 3]} {
+                incr below
+            }
+        }
+        if {$below} {
+            set slow_iterms [lmap pair $all_pairs {lindex $pair 3}]
+            set kept_pairs {}
+            foreach iterm [$net getITerms] {
+                set load_master [[$iterm getInst] getMaster]
+                if {[$iterm isInputSignal] && [lsearch -exact $slow_iterms $iterm] < 0
+                    && [$load_master isSequential] && ![$load_master isBlock]
+                    && ![string match ICG* [$load_master getName]]} {
+                    lassign [[$iterm getInst] getLocation] x y
+                    lappend kept_pairs [list $x $y "" $iterm]
+                }
+            }
+            if {[llength $kept_pairs]} {
+                set kept_groups [::location_groups $kept_pairs $diameter_dbu]
+                utl::info FLW 984 "clock split: $name drives $below new buffers below it, so its other\
+                    [llength $kept_pairs] registers move onto [llength $kept_groups] more"
+                set slow_groups [concat $slow_groups $kept_groups]
+                set all_pairs [concat $all_pairs $kept_pairs]
+            }
+        }
         set slow_iterms [lmap pair $all_pairs {lindex $pair 3}]
         set kept_xs {}
         set kept_ys {}
@@ -93,17 +143,9 @@ proc ::split_slow_clock_pins {limit buffer prefix {diameter 30} {reach 10}} {
             lappend kept_xs $x
             lappend kept_ys $y
         }
-        foreach pairs [::location_groups $all_pairs [expr {round($diameter * $units)}]] {
+        foreach pairs $slow_groups {
             set iterms [lmap pair $pairs {lindex $pair 3}]
-            set sum_x 0
-            set sum_y 0
-            foreach iterm $iterms {
-                lassign [[$iterm getInst] getLocation] x y
-                incr sum_x $x
-                incr sum_y $y
-            }
-            set x [expr {$sum_x / [llength $iterms]}]
-            set y [expr {$sum_y / [llength $iterms]}]
+            lassign [::group_centre $pairs] x y
             set new_name ${prefix}_$index
             set new_net_name ${prefix}_net_$index
             set source $net
@@ -133,7 +175,12 @@ proc ::split_slow_clock_pins {limit buffer prefix {diameter 30} {reach 10}} {
                 $iterm disconnect
                 $iterm connect $new_net
             }
-            utl::info FLW 963 "clock split: $name, [llength $iterms] clock pins over $limit ps onto $new_name, $kind"
+            set slow 0
+            foreach pair $pairs {
+                incr slow [expr {[lindex $pair 2] ne ""}]
+            }
+            utl::info FLW 963 "clock split: $name, [llength $iterms] clock pins ($slow of them over $limit ps)\
+                onto $new_name, $kind"
             incr index
         }
     }
