@@ -19,7 +19,11 @@ that commit's tree-step database of the clock split trial. C10 to C16 come
 from a review of the tree-net split, the split buffer's placement and the
 ``side_odd`` copies, made with the files, read-only queries on a tree-step
 trial on the release 1.0 placement, and Yosys and a bounded SAT check on the
-read permutation alone, before the full run of commit ``e9e250f``.
+read permutation alone, before the full run of commit ``e9e250f``. C17 to
+C20 come from a review of the register split's rule for leaf nets, made with
+the files and read-only queries on a trial of the tree step and global route
+on the split pass's placement, while the full run of commit ``a69d593`` was
+in synthesis and placement.
 
 A row's state became covered when its test or run passed, in the runs recorded
 under ``runs/`` and the bench of the same commit. Sections named below
@@ -419,3 +423,41 @@ are those of "Polar decoder specification" unless the interface document,
        run.
      - split pass (commit ``e1d6306``)
      - covered: setup +29.9 ps at SS
+   * - C17
+     - A leaf net that kept a register beside split buffers below its leaf
+       buffer was routed with the signals. ``clknet_leaf_7_core_clk_regs``
+       looped 50 um south on M2 and M3, and ``cts_clock_split_2/A`` and
+       ``_3/A`` read 203.5 and 198.4 ps at SS in the split pass.
+     - high
+     - Such a net moves its other registers onto buffers too, so that it
+       drives clock cells only and is routed as a trunk net (commit
+       ``a69d593``).
+     - trial: no clock net drives both registers and buffers, and the two
+       nets have 73.0 and 42.8 um of guide, all on M6 and M7; full run of
+       ``a69d593``
+     - open
+   * - C18
+     - The moved registers' groups take the ``BUFx8`` chosen for small, far
+       groups. In the trial ``cts_clock_split_7`` drives 24 registers, which
+       read 35.3 ps at SS in the estimate and arrive 7 ps later (23.4 ps
+       with a ``BUFx16f`` in a scratch copy).
+     - medium
+     - None before the run. The pins are read in the full run of ``a69d593``.
+     - clock report of that run
+     - open
+   * - C19
+     - The header of the global route's finishing script said that the
+       router routes a net driving only clock gates as a leaf net. In the
+       split pass none of the 64 such nets had a guide below M6.
+     - low
+     - Comment corrected.
+     - the split pass's global-route database
+     - fixed
+   * - C20
+     - Behind a clock gate every group counts as below the driver, so with
+       the new rule all of a gate's registers would take one more stage after
+       the branches were balanced.
+     - low
+     - None: in the trial all 1,180 leaf nets were driven by buffers.
+     - the trial's tree-step database
+     - no change

@@ -10,7 +10,8 @@
 # lies within the reach of the parent net's box, the new buffer is the leaf buffer's sibling,
 # driven from the same net, so that the moved registers keep their depth in the tree. Else, and
 # behind a clock gate, it goes below the leaf net's driver, one stage deeper, and no further than
-# the reach outside the box of the leaf net's other pins. A first version
+# the reach outside the box of the leaf net's other pins. A leaf net that gets a buffer below it
+# also moves its other registers onto buffers, so that it drives clock cells only. A first version
 # took all the slow pins of a net onto one sibling: a group spanned 99 um, and a sibling 60 um
 # outside its parent net stretched that trunk net to 114 um and 129 ps of slew.
 # Items in groups whose box fits the diameter (dbu), by halves across the longer side. Each item
@@ -69,6 +70,7 @@ proc ::split_slow_clock_pins {limit buffer prefix {diameter 30} {reach 10}} {
         }
         # Box of the parent net's pins, where the driver is a buffer
         set parent ""
+        set box {}
         if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
             set parent [[$driver findITerm A] getNet]
             set pxs {}

@@ -32,8 +32,9 @@ sta::delays_invalid
 # Clock pin slew: the limits hold register clock pins to 45 ps at TT and the specification
 # clock nets to 45 ps at SS. Pins still over 40 ps at SS here, with placement parasitics, move
 # to a leaf buffer of their own at their centre, since the routed leaf wires come out longer.
-# The split comes ahead of the macro clock balancing and the scan re-stitch, which read the
-# arrivals that it changes.
+# A leaf net that gets a buffer below it also moves its other registers onto buffers, so that
+# it drives clock cells only. The split comes ahead of the macro clock balancing and the scan
+# re-stitch, which read the arrivals that it changes.
 ::split_slow_clock_pins 40 BUFx8_ASAP7_75t_SL cts_clock_split
 detailed_placement
 estimate_parasitics -placement

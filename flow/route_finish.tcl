@@ -1,9 +1,9 @@
 # After global routing and its repairs, run as POST_GLOBAL_ROUTE_TCL: a trunk net whose guide
 # in the full route is more than 8 um and 10% longer on M6 and M7 than in its own pass
-# (flow/trunk_guides.tcl), or has more runs below M6, gets the guides of that pass back. The
-# full route takes a net that drives only clock gates for a leaf net and routes it with the
-# signals (clknet_leaf_32_core_clk had a 45 um guide run below M6 in the tree pass). Then the
-# stage report.
+# (flow/trunk_guides.tcl), or has more runs below M6, gets the guides of that pass back. In the
+# tree pass clknet_leaf_32_core_clk, which drives only clock gates, had a 45 um guide run below
+# M6 in the full route; in the split pass none of the 64 nets that drive only gates had one.
+# Then the stage report.
 
 proc trunk_run_length {guides layers} {
     set length 0
