@@ -5,6 +5,8 @@
 #   prefix    names of the new buffers and nets, with a number appended
 #   diameter  largest side in um of the box of the registers that one new buffer takes
 #   reach     how far in um the new buffer may stand outside the box of its parent net's pins
+#   kept_buffer  the cell for groups of registers that move only because their net gets a buffer
+#             below it (the buffer's cell where empty)
 # The slow pins of a leaf net are split in halves across the longer side of their box until
 # each group fits the diameter. Where the leaf net's driver is a buffer and the group's centre
 # lies within the reach of the parent net's box, the new buffer is the leaf buffer's sibling,
@@ -43,10 +45,11 @@ proc ::group_centre {pairs} {
     return [list [expr {$sum_x / [llength $pairs]}] [expr {$sum_y / [llength $pairs]}]]
 }
 
-proc ::split_slow_clock_pins {limit buffer prefix {diameter 30} {reach 10}} {
+proc ::split_slow_clock_pins {limit buffer prefix {diameter 30} {reach 10} {kept_buffer ""}} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
     set master [[ord::get_db] findMaster $buffer]
+    set kept_master [expr {$kept_buffer eq "" ? $master : [[ord::get_db] findMaster $kept_buffer]}]
     set groups [dict create]
     foreach pin [get_pins -hierarchical */CLK] {
         if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
@@ -55,7 +58,7 @@ proc ::split_slow_clock_pins {limit buffer prefix {diameter 30} {reach 10}} {
         if {[get_property $pin slew_max] > $limit} {
             set iterm [sta::sta_to_db_pin $pin]
             lassign [[$iterm getInst] getLocation] x y
-            dict lappend groups [get_full_name [get_nets -of_objects $pin]] [list $x $y $pin $iterm]
+            dict lappend groups [[$iterm getNet] getName] [list $x $y $pin $iterm]
         }
     }
     set index 0
@@ -148,6 +151,10 @@ proc ::split_slow_clock_pins {limit buffer prefix {diameter 30} {reach 10}} {
         foreach pairs $slow_groups {
             set iterms [lmap pair $pairs {lindex $pair 3}]
             lassign [::group_centre $pairs] x y
+            set slow 0
+            foreach pair $pairs {
+                incr slow [expr {[lindex $pair 2] ne ""}]
+            }
             set new_name ${prefix}_$index
             set new_net_name ${prefix}_net_$index
             set source $net
@@ -166,7 +173,7 @@ proc ::split_slow_clock_pins {limit buffer prefix {diameter 30} {reach 10}} {
                 set x [expr {($x + $edge_x) / 2}]
                 set y [expr {($y + $edge_y) / 2}]
             }
-            set cell [odb::dbInst_create $block $master $new_name]
+            set cell [odb::dbInst_create $block [expr {$slow ? $master : $kept_master}] $new_name]
             $cell setLocation $x $y
             $cell setPlacementStatus PLACED
             set new_net [odb::dbNet_create $block $new_net_name]
@@ -176,10 +183,6 @@ proc ::split_slow_clock_pins {limit buffer prefix {diameter 30} {reach 10}} {
             foreach iterm $iterms {
                 $iterm disconnect
                 $iterm connect $new_net
-            }
-            set slow 0
-            foreach pair $pairs {
-                incr slow [expr {[lindex $pair 2] ne ""}]
             }
             utl::info FLW 963 "clock split: $name, [llength $iterms] clock pins ($slow of them over $limit ps)\
                 onto $new_name, $kind"

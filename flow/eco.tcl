@@ -44,6 +44,68 @@ source $::env(PROJECT_ROOT)/flow/detail_route_prepare.tcl
 remove_fillers
 global_route -start_incremental
 
+# Tie cells beside their loads. The floorplan's tie repair places them before the macros are,
+# and global placement left the tie of core.left_odd.macro[0]'s addr_in[7] 198 um from its pin
+# in the run of commit a69d593 (99 ps of slew at the pin, over the 90 ps limit, which the
+# resizer leaves alone on a constant net). A moved tie counts as a changed cell below.
+set ties {}
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+    }
+    set load ""
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            set load $iterm
+            break
+        }
+    }
+    if {$load eq ""} {
+        continue
+    }
+    set pin [$load getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set load_inst [$load getInst]
+    if {[[$load_inst getMaster] isBlock]} {
+        set box [$load_inst getBBox]
+        set width [[$inst getMaster] getWidth]
+        set gap [expr {[$block getDbUnitsPerMicron]}]
+        set sides [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
+            [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+        switch [lsearch -exact $sides [tcl::mathfunc::min {*}$sides]] {
+            0 { set x [expr {[$box xMin] - $width - $gap}] }
+            1 { set x [expr {[$box xMax] + $gap}] }
+            2 { set y [expr {[$box yMin] - [[$inst getMaster] getHeight] - $gap}] }
+            3 { set y [expr {[$box yMax] + $gap}] }
+        }
+    }
+    lassign [$inst getLocation] old_x old_y
+    set distance [expr {(abs($x - $old_x) + abs($y - $old_y)) / double([$block getDbUnitsPerMicron])}]
+    if {$distance > 10} {
+        $inst setLocation $x $y
+        lappend ties [$inst getName]
+        dict unset masters [$inst getName]
+        utl::info FLW 985 [format "eco: %s moves %.1f um to %s/%s" [$inst getName] $distance \
+            [$load_inst getName] [[$load getMTerm] getName]]
+    }
+}
+utl::info FLW 986 "eco: [llength $ties] tie cells moved beside their loads"
+
+# Register clock pins over 42 ps at SS on the extracted route move onto buffers of their own
+# (flow/clock_split.tcl), and the registers that their leaf net keeps onto a BUFx16f, the leaf
+# buffer's cell. The tree step judges them on the placement estimate, with M5's wire figures,
+# while the leaf nets route on M2 to M4: in the run of commit a69d593 clknet_leaf_5_core_clk_regs
+# read 31 ps at its registers there and 47 to 54 ps routed, on 195 um of guide, half of it on M2.
+# Sign-off holds register clock pins to 45 ps at TT, and the specification clock nets to 45 ps
+# at SS.
+source $::env(PROJECT_ROOT)/flow/clock_split.tcl
+::split_slow_clock_pins 42 BUFx8_ASAP7_75t_SL eco_clock_split 30 10 BUFx16f_ASAP7_75t_SL
+
 # Clock drivers stay as built. An earlier version upsized the driver of each clock net with a
 # pin over 42 ps at SS; on the tree pass's routed database that changed 12 drivers, left the
 # leaf-buffer pins of the trunk nets at 46 to 57 ps (wire-bound) and moved the insertion from
