@@ -163,3 +163,14 @@ standard-cell area without the macros. Figures marked "flow view" are the flow's
      - 0
      - 0 before and after the ECO stage; drc pass
      - 10,397
+   * - `leaf-trunk-pass <leaf-trunk-pass.rst>`_
+     - a69d593, clean checkout
+     - ``make signoff``: ECO stage, GDS, full sign-off (``SIGNOFF FAIL``:
+       electrical on a far tie net at 99.0 ps, clocks on 5 register pins at
+       TT, worst 48.1 ps), views
+     - +25.4
+     - 0
+     - +13.1
+     - 0
+     - 0 before and after the ECO stage; drc pass
+     - 10,276
