@@ -435,16 +435,20 @@ are those of "Polar decoder specification" unless the interface document,
      - trial: no clock net drives both registers and buffers, and the two
        nets have 73.0 and 42.8 um of guide, all on M6 and M7; full run of
        ``a69d593``
-     - open
+     - covered: in the leaf-trunk pass the two converted nets took M6 and M7
+       guides, and no split buffer input was over 45 ps
    * - C18
      - The moved registers' groups take the ``BUFx8`` chosen for small, far
        groups. In the trial ``cts_clock_split_7`` drives 24 registers, which
        read 35.3 ps at SS in the estimate and arrive 7 ps later (23.4 ps
        with a ``BUFx16f`` in a scratch copy).
      - medium
-     - None before the run. The pins are read in the full run of ``a69d593``.
-     - clock report of that run
-     - open
+     - None in the tree step, where the full run of ``a69d593`` has no slow
+       pin behind the two kept groups. The ECO stage, which moves slow pins
+       on the routed database, gives kept groups a ``BUFx16f`` (commit
+       ``12a8fce``).
+     - clock report of the leaf-trunk pass, and of the next full run
+     - no change in the tree step; fixed in the ECO stage
    * - C19
      - The header of the global route's finishing script said that the
        router routes a net driving only clock gates as a leaf net. In the

@@ -132,3 +132,11 @@ Both misses are fixed in the ECO stage on the routed database (commit
 On this run's routed database the stage moved the 12 address ties (10.0 to
 199.6 um) and split three leaf nets (``clknet_leaf_5``, ``clknet_leaf_1`` and
 one leaf net of ``core.writer.quarter[3]``'s gate) onto six buffers.
+
+A trial of that stage at four threads on this run's routed database (the
+base flow of ``12a8fce`` repeats this run's, whose placement and tree step
+came out identical) routed to 0 violations, with the flow's own view at
++31.9 ps setup and +8.5 ps hold. ``signoff run --only electrical,clocks`` on
+it passed both (13 of 13 and 16 of 16 items), and the project's clock report
+passed at 313.3 ps insertion, 59.8 ps skew and 44.3 ps worst clock-net slew at
+SS.
