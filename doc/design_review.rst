@@ -447,8 +447,10 @@ are those of "Polar decoder specification" unless the interface document,
        pin behind the two kept groups. The ECO stage, which moves slow pins
        on the routed database, gives kept groups a ``BUFx16f`` (commit
        ``12a8fce``).
-     - clock report of the leaf-trunk pass, and of the next full run
-     - no change in the tree step; fixed in the ECO stage
+     - clock report of the leaf-trunk pass, and of release 1.1
+     - no change in the tree step; covered in the ECO stage: in release 1.1
+       it split three leaf nets onto six buffers, and the clock report read
+       0 clock-net pins over 45 ps at SS (worst 44.3 ps)
    * - C19
      - The header of the global route's finishing script said that the
        router routes a net driving only clock gates as a leaf net. In the

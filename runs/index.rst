@@ -174,3 +174,14 @@ standard-cell area without the macros. Figures marked "flow view" are the flow's
      - 0
      - 0 before and after the ECO stage; drc pass
      - 10,276
+   * - `release-1.1 <release-1.1.rst>`_
+     - 909d32a, clean checkout
+     - ``make signoff``: ECO stage (tie moves, clock split on the extracted
+       route), GDS, full sign-off (``SIGNOFF PASS``, 27 checks), own checks
+       (clock wire by layer fails: 48.6 um of trunk below M6), views
+     - +31.9
+     - 0
+     - +8.5
+     - 0
+     - 0 before and after the ECO stage; drc pass
+     - 10,277

@@ -6,68 +6,56 @@
 32 butterfly units and twelve `fakeram_256x128` message banks, and is built
 flat on ASAP7 at 1.1 GHz with OpenROAD-flow-scripts.
 
-![Routed design of the release run, macro row in the north](runs/release-1.0.png)
+![Routed design of release 1.1, macro row in the north](runs/release-1.1.png)
 
-Release 1.0 is commit `17c9f04`. It is not signed off. Its run is `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of that commit, at eight threads
-([release record](runs/release-1.0.rst)): synthesis to GDS, the ECO stage on
-the routed database, the sign-off in both modes at SS, TT and FF, the own
-checks and the views. At that commit `make layout` rebuilds the database,
-`make views` the views and `make signoff SIGNOFF_FLAGS=--record` the whole run
-(about three hours on 15 cores). It ended `SIGNOFF FAIL`. The one miss of the design is
-setup at SS in `func`: -10.2 ps on 2 of 22,873 endpoints, at the end of the
-buffer chain by which the one `core.right_side.side_odd` register reaches all
-units of the right side. Routing, drc, lvs and electrical failed only because
-`signoff/pending` at that commit still held rows from the tree pass under
-which nothing failed any more. With those rows removed, a second sign-off of
-the same database (`--only electrical,routing,drc,lvs,slack`) passed all four
-and left slack open. Of the own checks, clock insertion (317.7 ps) and skew
-(50.0 ps) pass, and the clock-net slew at SS (28 pins over 45 ps, worst
-57.5 ps) and the clock wire by layer (36.8 um of trunk below M6 outside pin
-access) fail. Each miss stands in `signoff/pending` with its cause. The RTL is
-frozen (specification, "RTL freeze"): P = 32, core 270.918 x 180.630 um, die
-275.238 x 184.950 um.
+Release 1.1 is commit `909d32a`. Its run is `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of that commit, with `build/`
+empty, at eight threads ([release 1.1 record](runs/release-1.1.rst)):
+synthesis to GDS, the ECO stage on the routed database, the sign-off in both
+modes at SS, TT and FF, the own checks and the views. It ended `SIGNOFF PASS
+polar_decoder: 27 passed`, with setup met by +31.9 ps at SS and hold by
++8.5 ps at FF. It took 5 hours 5 minutes on this machine (the same flow took
+2 hours 11 minutes on the one before it, with identical placement and tree
+results; a four-thread trial ran beside its last stages). At that commit `make layout` rebuilds the database, `make views` the
+views and `make signoff SIGNOFF_FLAGS=--record` the whole run.
 
-The latest full run is the [split pass](runs/split-pass.rst), `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit `e1d6306` (2 hours
-28 minutes). It added eight register copies of `side_odd` to each read
-permutation (the one RTL change since the freeze, with its reason in the
-specification), a split of slow tree nets, and a move of trunk-net cells off
-the M6/M7 strap crossings. Setup is met there (+29.9 ps at SS, hold +9.6 ps),
-but it ended `SIGNOFF FAIL` on clocks and electrical, because two split buffers
-behind a detoured leaf net see 200 ps, and on the die-area goal, because the
-floorplan resized the core to the larger netlist. The floorplan keeps the
-frozen outline from the next commit on, which has had no full run. Release 1.0
-stays the handed-off database until a run passes.
+The design is not signed off in full. Of the own checks, scan shift, the
+four-state run, the clock report (313.3 ps insertion, 59.8 ps skew, worst
+clock-net slew 44.3 ps at SS), the SLVT share and the utilization pass; the
+clock wire by layer fails, with 48.6 um of trunk wire below M6 outside the
+2 um pin-access window on 31 of 589 trunk nets. It stands in `signoff/pending`
+with its cause, after three runs with different fixes and a trial that cut it
+to 10.8 um (see Open). The RTL is frozen (specification, "RTL freeze"):
+P = 32, core 270.918 x 180.630 um, die 275.238 x 184.950 um.
 
 ## Targets and results
 
-Figures from the release run (commit `17c9f04`) unless the row names another,
-and from the split pass (commit `e1d6306`) in the last column.
+Figures from the release 1.1 run (commit `909d32a`).
 
-| Target | Limit | Measured | Split pass |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, with OCV, aging and uncertainty | 909 ps | setup -10.2 ps on 2 of 22,873 endpoints (func, SS; missed, in `signoff/pending`); +134.9 ps at TT, +188.7 ps at FF; shift +744.7 ps | +29.9 ps at SS |
-| Hold at FF | 0 ps | +6.3 ps in both modes; reset removal +18.0 ps in shift at FF | +9.6 ps |
-| Iteration time, N = 512, P = 32 | 324 cycles | 269 cycles (`bench_iteration_cycles`) | 269 cycles |
-| Size, buffers and ties aside | about 50,000 (check: 150,000) | 43,463 logic cells, 46,381 after synthesis, 69,136 placed after the flow | 46,561 after synthesis |
-| Starting utilization, synthesized cells and macros over the core | 48% | 47.99% (`make utilization`); 49.66% at the floorplan with the scan flops, 55.65% routed | 47.95% |
-| Outline | 3:2, long side east-west | core 270.918 x 180.630 um (48,935.9 um2), die 275.238 x 184.950 um (50,905.3 um2) | core 271.080 x 180.900 um, die 51,009.6 um2 (missed, in `signoff/pending`) |
-| Global-route overflow | none | 0 | 0 |
-| Detailed-route violations | none | 0 (before and after the ECO stage) | 0 (before and after the ECO stage) |
-| LVS, DRC | sign-off checks | pass (in the second sign-off, without the stale pending rows) | pass |
-| Scan shift through every chain | 9 chains, pattern after exactly each length | 8 x 1,301 or 1,302 flops on `core_clk` and 90 on `apb_pclk`, 0 wrong bits (`make scan-shift`) | 9 chains, 10,519 flops, 0 wrong bits |
-| Crossings, structure, equivalence, RTL comparison, gate-level bench | sign-off checks | pass | pass |
-| SLVT share | 35% of cells | 7.6% (`make vt-share`) | 9.1% |
-| Clock insertion and skew at SS with aging | 350 ps, 80 ps | 317.7 ps, 50.0 ps, extracted (`make clock-report`) | 388.8 ps, 117.0 ps (missed, in `signoff/pending`) |
-| Clock slew | 45 ps on clock nets at SS, at register clock pins at TT | TT register pins 37.8 ps (sign-off `clocks`); SS clock nets 28 pins over, 57.5 ps (missed, in `signoff/pending`) | TT register pins 188.3 ps, 19 over; SS clock nets 31 over, 203.5 ps (missed) |
-| Clock trunks on M6 and M7 only | no trunk below M6 outside pin access | 36.8 um on 21 trunk nets, against 7,747.5 um on M6 and M7 (`make clock-layers`; missed, in `signoff/pending`) | 46.4 um on 33 trunk nets (missed) |
-| Maximum transition | 90 ps | 0 pins over at every corner, worst 85.9 ps at SS | 9 pins over at SS, worst 203.5 ps (missed) |
-| Static IR drop | 2% per rail | 1.23% VDD, 1.18% VSS | pass (sign-off `ir`) |
-| Power of the workload at TT | none set | 98.8 mW, 74.2 mW of it in the macros (estimate: typical-only SRAM model) | 99.6 mW |
-| Bench coverage | 90% lines and branches | 100% lines, 99.65% branches | pass |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 control | pass, the same 2 survivors |
-| Views and their check | abstract and models within 2% of the block's timing | built from the ECO database; check passed | built; check passed |
+| Target | Limit | Release 1.1 |
+|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, with OCV, aging and uncertainty | 909 ps | setup +31.9 ps (func, SS); +181.2 ps at TT, +235.8 ps at FF; shift +737.8 ps at SS |
+| Hold | 0 ps | +8.5 ps at FF, +21.1 ps at TT, +38.5 ps at SS, in both modes |
+| Iteration time, N = 512, P = 32 | 324 cycles | 269 cycles (`bench_iteration_cycles`) |
+| Size, buffers and ties aside | about 50,000 (check: 150,000) | 43,593 logic cells, 46,561 after synthesis, 68,970 placed after the flow |
+| Starting utilization, synthesized cells and macros over the core | 48% | 48.05% (`make utilization`); 49.72% at the floorplan with the scan flops, 55.44% routed |
+| Outline | 3:2, long side east-west; die 50,905 to 50,906 um2 | core 270.918 x 180.630 um (48,935.9 um2), die 275.238 x 184.950 um (50,905.3 um2) |
+| Global-route overflow | none | 0, after 13 extra iterations, 879,448 um |
+| Detailed-route violations | none | 0 (before and after the ECO stage) |
+| LVS, DRC | sign-off checks | pass (drc on its default sample of 107 of 532 windows) |
+| Scan shift through every chain | 9 chains, pattern after exactly each length | 8 chains of 1,303 or 1,304 flops on `core_clk` and 90 on `apb_pclk`, 10,519 flops, 0 wrong bits (`make scan-shift`) |
+| Crossings, structure, equivalence, RTL comparison, gate-level bench | sign-off checks | pass |
+| SLVT share | 35% of cells | 9.2% (`make vt-share`) |
+| Clock insertion and skew at SS with aging | 350 ps, 80 ps | 313.3 ps, 59.8 ps, extracted (`make clock-report`) |
+| Clock slew | 45 ps on clock nets at SS, at register clock pins at TT | SS clock nets: 0 of 12,902 pins over, worst 44.3 ps (`make clock-report`); TT register pins: 42.9 ps (sign-off `clocks`) |
+| Port skew of `core_clk` | 45.45 ps | 24.5 ps at SS |
+| Clock trunks on M6 and M7 only | no trunk below M6 outside pin access | 48.6 um on 31 trunk nets, against 8,023.4 um on M6 and M7 (`make clock-layers`; missed, in `signoff/pending`) |
+| Maximum transition | 90 ps | 0 pins over at every corner, worst 85.5 ps at SS |
+| Static IR drop | 2% per rail | 1.24% VDD, 1.23% VSS |
+| Power of the workload at TT | none set | 99.1 mW, 74.2 mW of it in the macros (estimate: typical-only SRAM model) |
+| Bench coverage | 90% lines and branches | 100% lines, 99.65% branches |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 control |
+| Views and their check | abstract and models within 2% of the block's timing | built from the ECO database; check passed |
 
 ## Using the repository
 
@@ -127,32 +115,31 @@ is ASAP7 as installed with the flow.
 
 ## Open
 
-Misses stand in `signoff/pending` with their figures and causes, and the
-[release record](runs/release-1.0.rst) and the [split pass
-record](runs/split-pass.rst) give each one.
+The one miss stands in `signoff/pending` with its figure and cause, and the
+[release 1.1 record](runs/release-1.1.rst) gives it in full.
 
-- Release 1.0: setup at SS in `func`, -10.2 ps on 2 endpoints, at the end of
-  the 13 buffers by which the one `core.right_side.side_odd` register reached
-  every unit of the right side. The split pass met setup with a copy of that
-  register for each 48-bit slice.
-- Split pass: `cts_clock_split_2` and `cts_clock_split_3` see 203.5 and
-  198.4 ps at SS, and the registers behind them up to 188.3 ps at TT, because
-  the global route detoured their leaf net `clknet_leaf_7_core_clk_regs`
-  (187.5 um of guide for pins within 42 x 17 um). They also set its clock
-  insertion (388.8 ps) and skew (117.0 ps). Why the router detoured that net
-  is not found yet.
-- Split pass: the die grew to 51,009.6 um2, since the floorplan sized the core
-  from the netlist. The floorplan keeps the frozen outline from the next
-  commit on (no full run yet).
-- Clock trunks: 46.4 um of trunk wire below M6 outside the 2 um pin-access
-  window in the split pass (36.8 um in release 1.0), each a detailed-route
-  escape of a few um beside a pin.
+- Clock trunks: 48.6 um of trunk wire below M6 outside the 2 um pin-access
+  window on 31 trunk nets (36.8 um in release 1.0, 46.4 um in the split pass,
+  39.0 um in the leaf-trunk pass). Most of it is short M5 jogs by which the
+  detailed router moves an M6 run over by a track or two, since the trunk
+  guides give M7 only where the global route turned, and vertical M5 runs of
+  up to 3.8 um from a pin's via stack; 18.8 um lie on two leaf nets that the
+  ECO stage's split turns into trunk nets, which keep their leaf guides. A
+  trial on the release run's base route that mirrored each trunk net's M6
+  guides onto M7 (and M7 onto M6) and routed those nets again read 10.8 um on
+  9 nets. It is not in the flow yet.
 - Global route: routing cells at a usage of 200 on trunk nets beside M6 strap
   pairs; moving trunk cells off the M6/M7 crossings cut the extra iterations
-  from 30 to 12, and the cells under an M6 pair alone are not explained.
+  from 30 to 12 (13 in release 1.1), and the cells under an M6 pair alone are
+  not explained.
+- The tree step's register split uses a `BUFx8` for the registers that a
+  split leaf net keeps, and the ECO stage a `BUFx16f` (design review C18);
+  the tree step was not changed, since the ECO stage repairs it on the
+  extracted route.
 - Scan re-stitch: the hop into each chain's fixed last flop can come from the
   earliest clock leaf (design review C7); the hold repair pads it.
 - Sign-off's drc ran on its default sample of 107 of the die's 532 windows.
+  The release run did not use `--release`.
 - Two mutants survive the bench: both are clock-gate faults inside the design
   that no port shows, and the bench may not reach inside the design
   (specification, section "Verification").
