@@ -3,7 +3,8 @@
 # (flow/trunk_guides.tcl), or has more runs below M6, gets the guides of that pass back. In the
 # tree pass clknet_leaf_32_core_clk, which drives only clock gates, had a 45 um guide run below
 # M6 in the full route; in the split pass none of the 64 nets that drive only gates had one.
-# Then the stage report.
+# Then every trunk net's M6 guides are repeated on M7 and its M7 guides on M6, and the stage
+# report follows.
 
 proc trunk_run_length {guides layers} {
     set length 0
@@ -66,4 +67,40 @@ dict for {name guides} $own {
     incr restored
 }
 utl::info FLW 925 "route_finish: $restored trunk nets take their own guides"
+
+# Each trunk net's M6 guides are repeated on M7 and its M7 guides on M6. M6 runs east-west
+# and M7 north-south, and the guides give M7 only where the global route turned, so where
+# the detailed router moves an M6 run over by a track or two, a jog on M7 is off its guide as
+# much as one on M5 below, and M5's finer pitch made it the cheaper way: in release 1.1 most
+# of the 48.6 um of trunk wire below M6 outside pin access was such M5 jogs. On that run's
+# base route, the 35 trunk nets with such wire, routed again with mirrored guides, had
+# 10.8 um of it on 9 nets, against 41.5 um on 35.
+set mirrored 0
+foreach name [dict keys $own] {
+    set net [$block findNet $name]
+    set present {}
+    set boxes {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set layer [[$guide getLayer] getName]
+        dict set present [list $layer {*}$rect] 1
+        if {$layer eq "M6"} {
+            lappend boxes [list M7 {*}$rect]
+        } elseif {$layer eq "M7"} {
+            lappend boxes [list M6 {*}$rect]
+        }
+    }
+    foreach box $boxes {
+        if {[dict exists $present $box]} {
+            continue
+        }
+        dict set present $box 1
+        lassign $box layer x_min y_min x_max y_max
+        set layer [$tech findLayer $layer]
+        odb::dbGuide_create $net $layer $layer [odb::new_Rect $x_min $y_min $x_max $y_max] 0
+        incr mirrored
+    }
+}
+utl::info FLW 987 "route_finish: $mirrored guides mirrored between M6 and M7 on [dict size $own] trunk nets"
 source $::env(PROJECT_ROOT)/flow/stage_report.tcl

@@ -127,7 +127,11 @@ The one miss stands in `signoff/pending` with its figure and cause, and the
   ECO stage's split turns into trunk nets, which keep their leaf guides. A
   trial on the release run's base route that mirrored each trunk net's M6
   guides onto M7 (and M7 onto M6) and routed those nets again read 10.8 um on
-  9 nets. It is not in the flow yet.
+  9 nets. From the commit after the release 1.1 record on, the global
+  route's finishing script mirrors the M6 and M7 guides of every trunk net
+  (5,762 guides added on 588 nets when tried on the release run's
+  global-route database); that has had no full run. The nets that the ECO
+  split turns into trunk nets still keep their leaf guides.
 - Global route: routing cells at a usage of 200 on trunk nets beside M6 strap
   pairs; moving trunk cells off the M6/M7 crossings cut the extra iterations
   from 30 to 12 (13 in release 1.1), and the cells under an M6 pair alone are
