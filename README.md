@@ -16,8 +16,11 @@ modes at SS, TT and FF, the own checks and the views. It ended `SIGNOFF PASS
 polar_decoder: 27 passed`, with setup met by +31.9 ps at SS and hold by
 +8.5 ps at FF. It took 5 hours 5 minutes on this machine (the same flow took
 2 hours 11 minutes on the one before it, with identical placement and tree
-results; a four-thread trial ran beside its last stages). At that commit `make layout` rebuilds the database, `make views` the
-views and `make signoff SIGNOFF_FLAGS=--record` the whole run.
+results; a four-thread trial ran beside its last stages). At that commit
+`make layout` rebuilds the database, `make views` the views and `make signoff
+SIGNOFF_FLAGS=--record` the whole run. The commit after its record adds a
+change to the global route's finishing script (see Open), which has had no
+full run.
 
 The design is not signed off in full. Of the own checks, scan shift, the
 four-state run, the clock report (313.3 ps insertion, 59.8 ps skew, worst
