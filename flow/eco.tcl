@@ -190,6 +190,30 @@ dict for {name net} $nets {
 utl::info FLW 962 "eco: [llength $changed] cells changed, [dict size $nets] nets rerouted"
 global_route -end_incremental
 
+# Rerouted trunk nets take the trunk rule and their guides on M6 and M7 (flow/trunk_lift.tcl):
+# nets that the clock split turned from leaf into trunk nets, and the trunk nets of new or
+# moved cells, whose new guides lack the M6 and M7 mirror that the base route gives.
+source $::env(PROJECT_ROOT)/flow/trunk_lift.tcl
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+if {$trunk_rule eq "NULL"} {
+    utl::error FLW 993 "eco: no clock_trunk rule in the database"
+}
+set lifted 0
+set ruled 0
+dict for {name net} $nets {
+    if {![::trunk_net $net]} {
+        continue
+    }
+    if {[$net getNonDefaultRule] eq "NULL"} {
+        $net setNonDefaultRule $trunk_rule
+        incr ruled
+        utl::info FLW 991 "eco: $name is now a trunk net and takes the trunk rule"
+    }
+    ::lift_trunk_guides $net
+    incr lifted
+}
+utl::info FLW 992 "eco: $lifted rerouted trunk nets have guides on M6 and M7, $ruled of them newly trunk"
+
 # Full reroute: every wire goes, and every net keeps its guides, so that the router may move
 # the neighbours of the new cells too. In the tree pass the stage rerouted only the changed
 # nets, and the router, with every other wire fixed, stalled at 2 to 40 violations and ended
