@@ -185,3 +185,15 @@ standard-cell area without the macros. Figures marked "flow view" are the flow's
      - 0
      - 0 before and after the ECO stage; drc pass
      - 10,277
+   * - `mirror-pass <mirror-pass.rst>`_
+     - f06f12b, clean checkout
+     - ``make signoff``: trunk guides mirrored between M6 and M7 at global
+       route, ECO stage, GDS, full sign-off (``SIGNOFF PASS``, 27 checks),
+       own checks (clock wire by layer fails: 49.8 um of trunk below M6 on
+       17 nets), views
+     - +32.0
+     - 0
+     - +6.0
+     - 0
+     - 0 before and after the ECO stage; drc pass
+     - 10,278
