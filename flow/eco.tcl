@@ -233,25 +233,9 @@ if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
 }
 
 # The router takes every net with guides as a net to route, and the routed database keeps the
-# guides of all of them. Only the nets whose wires went keep theirs; the others' are kept
-# aside for the retries below.
-set saved_guides [dict create]
-foreach net [$block getNets] {
-    if {[dict exists $nets [$net getName]]} {
-        continue
-    }
-    set guides {}
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
-            [$box xMax] [$box yMax] [$guide isCongested]]
-    }
-    if {[llength $guides]} {
-        dict set saved_guides [$net getName] $guides
-    }
-    $net clearGuides
-}
-
+# guides of all of them. eco_route routes the nets of a dict (name to net) whose wires went:
+# only they keep their guides, and the others' are kept aside for the retries below.
+#
 # The router computes access points only for the pins of nets that it routes, yet it also needs
 # them on a net that keeps its wires when that net's pin lies in a routed region. Where a cell
 # of that kind has no routed twin, the route stops on the pin (DRT-1231). That net is then
@@ -269,34 +253,97 @@ proc reroute_net {net guides} {
         odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_min $y_min $x_max $y_max] $congested
     }
 }
-set attempt 0
-while {1} {
-    incr attempt
-    utl::redirectStringBegin
-    set failed [catch {
-        detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
-    } message]
-    set output [utl::redirectStringEnd]
+proc eco_route {nets drc_report} {
+    set block [ord::get_db_block]
+    set saved_guides [dict create]
+    foreach net [$block getNets] {
+        if {[dict exists $nets [$net getName]]} {
+            continue
+        }
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+                [$box xMax] [$box yMax] [$guide isCongested]]
+        }
+        if {[llength $guides]} {
+            dict set saved_guides [$net getName] $guides
+        }
+        $net clearGuides
+    }
+    set attempt 0
+    while {1} {
+        incr attempt
+        utl::redirectStringBegin
+        set failed [catch {
+            detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+        } message]
+        set output [utl::redirectStringEnd]
+        puts $output
+        if {!$failed} {
+            break
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+        if {![llength $pins] || $attempt >= 20} {
+            utl::error FLW 965 "eco: detailed route failed in attempt $attempt: $message"
+        }
+        foreach {line pin} $pins {
+            set separator [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$separator - 1}]]]
+            set net [[$inst findITerm [string range $pin [expr {$separator + 1}] end]] getNet]
+            set name [$net getName]
+            if {[dict exists $nets $name] || ![dict exists $saved_guides $name]} {
+                utl::error FLW 966 "eco: $pin has no access point on a net that is already routed"
+            }
+            reroute_net $net [dict get $saved_guides $name]
+            dict set nets $name $net
+            utl::info FLW 967 "eco: attempt $attempt stopped at $pin, net $name is routed too"
+        }
+    }
+}
+eco_route $nets $::env(REPORTS_DIR)/7_eco_drc.rpt
+
+# Trunk nets with wire below M6 outside the 2 um pin-access window (scripts/clock_layers.py,
+# the project's check) are routed again alone, with every other wire fixed, their guides lifted
+# onto M6 and M7. The detailed router leaves a net's guides where a short jog off them is
+# cheaper, and with every net routed at once it takes many such jogs. On the mirror pass's ECO
+# database (runs/mirror-pass.rst), one such round at four threads took the check from 49.8 um
+# on 17 nets to 12.3 um on 7 nets, in 25 minutes (violations 183, 5, 2, 0). One round is run:
+# each costs a full detailed-route pass over the die.
+proc low_trunk_nets {round} {
+    set odb $::env(RESULTS_DIR)/7_eco_round_$round.odb
+    write_db $odb
+    set failed [catch {exec python3 $::env(PROJECT_ROOT)/scripts/clock_layers.py --odb $odb \
+        --out $::env(REPORTS_DIR)/7_eco_clock_layers_$round.txt 2>@1} output]
+    file delete $odb
     puts $output
-    if {!$failed} {
+    if {![regexp {clock_layers: (PASS|FAIL) \((\d+) failures\)} $output line verdict count]} {
+        utl::error FLW 994 "eco: the clock-layer check gave no verdict in round $round"
+    }
+    set names [lmap {line name} [regexp -all -inline {FAIL: trunk net (\S+) has} $output] {set name}]
+    if {[llength $names] != $count || ($verdict eq "FAIL") != ($count > 0) || ($failed && !$count)} {
+        utl::error FLW 995 "eco: the clock-layer check's lines do not agree in round $round"
+    }
+    return $names
+}
+set rounds 1
+for {set round 1} {$round <= $rounds} {incr round} {
+    set names [low_trunk_nets $round]
+    if {![llength $names]} {
         break
     }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-    if {![llength $pins] || $attempt >= 20} {
-        utl::error FLW 965 "eco: detailed route failed in attempt $attempt: $message"
-    }
-    foreach {line pin} $pins {
-        set separator [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$separator - 1}]]]
-        set net [[$inst findITerm [string range $pin [expr {$separator + 1}] end]] getNet]
-        set name [$net getName]
-        if {[dict exists $nets $name] || ![dict exists $saved_guides $name]} {
-            utl::error FLW 966 "eco: $pin has no access point on a net that is already routed"
+    set low [dict create]
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL" || ![llength [$net getGuides]]} {
+            utl::error FLW 996 "eco: $name is not a routed net with guides"
         }
-        reroute_net $net [dict get $saved_guides $name]
-        dict set nets $name $net
-        utl::info FLW 967 "eco: attempt $attempt stopped at $pin, net $name is routed too"
+        odb::dbWire_destroy [$net getWire]
+        ::lift_trunk_guides $net
+        dict set low $name $net
     }
+    utl::info FLW 997 "eco: round $round routes [dict size $low] trunk nets with wire below M6 again"
+    eco_route $low $::env(REPORTS_DIR)/7_eco_drc_round_$round.rpt
 }
 
 filler_placement $::env(FILL_CELLS)
