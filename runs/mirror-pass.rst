@@ -169,3 +169,29 @@ was judged by sign-off.
   read setup +28.8 ps and hold +6.2 ps. The clock-layer check read 37.2 um on
   18 nets: the 13.2 um net was gone, and ``clknet_leaf_1_core_clk_regs`` kept
   a 5.0 um vertical M5 run beside its M6 and M7 guides.
+* The rerouting round that commit ``6f799d6`` adds to the ECO stage, run
+  alone on this run's ECO database (a script that reads the database and
+  sources the stage's route procedures and round; not committed): the
+  clock-layer check named 17 nets, whose wires were destroyed and whose
+  guides were lifted, and ``detailed_route`` on them alone, with every other
+  wire fixed, took 25 minutes (violations 183, 5, 2, 0). The check then read
+  12.3 um on 7 nets, against 49.8 um on 17.
+
+Where the vertical M5 runs lie
+------------------------------
+
+The M7 straps of the power grid run in pairs (VSS 0.544 um, a gap of
+0.192 um, VDD 0.544 um) every 21.6 um, for example from x = 49.888 to
+51.168 um and from 114.688 to 115.968 um (read from this run's database).
+Of the vertical M5 runs of more than 1 um in the ECO database, those of
+``clknet_leaf_1_core_clk_regs`` (5.4 um at x = 50.17 um) and
+``clknet_leaf_24_core_clk_regs`` (2.4 um at x = 115.74 um) lie under a strap
+pair, and those of ``clknet_leaf_23_core_clk`` (x = 202.57 um) and
+``cts_tree_split_net_3`` (x = 29.92 um) within 0.4 um of one; both nets under
+a pair kept their runs after the rerouting round. A trunk pin under a strap
+pair cannot climb to M7 where it stands, and the trunk rule's double spacing
+keeps the M7 tracks beside the pair free of it too, so the router runs on M5
+to where the net meets M6. This was found by reading the wires and the grid;
+no run has yet tested a fix. The fix that follows from it is to keep the
+trunk cells (tree buffers and clock gates) out of the M7 strap columns when
+the tree is placed.
