@@ -175,7 +175,9 @@ was judged by sign-off.
   clock-layer check named 17 nets, whose wires were destroyed and whose
   guides were lifted, and ``detailed_route`` on them alone, with every other
   wire fixed, took 25 minutes (violations 183, 5, 2, 0). The check then read
-  12.3 um on 7 nets, against 49.8 um on 17.
+  12.3 um on 7 nets, against 49.8 um on 17. A second round on those 7 nets
+  (violations 60, 5, 2, 0, 25 minutes) left the same 12.3 um on the same
+  nets, so the stage runs one.
 
 Where the vertical M5 runs lie
 ------------------------------
