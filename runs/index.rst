@@ -197,3 +197,15 @@ standard-cell area without the macros. Figures marked "flow view" are the flow's
      - 0
      - 0 before and after the ECO stage; drc pass
      - 10,278
+   * - `release-1.2 <release-1.2.rst>`_
+     - 6f799d6, clean checkout
+     - ``make signoff``: ECO stage with lifted trunk guides and one trunk
+       rerouting round, GDS, full sign-off (``SIGNOFF PASS``, 27 checks),
+       own checks (clock wire by layer fails: 11.8 um of trunk below M6 on 7
+       nets), views
+     - +29.5
+     - 0
+     - +6.1
+     - 0
+     - 0 before and after the ECO stage; drc pass
+     - 10,278

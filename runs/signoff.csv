@@ -5,11 +5,11 @@ polar_decoder,core_area_um2,48935.9
 polar_decoder,die_area_um2,50905.3
 polar_decoder,excepted_endpoints,216
 polar_decoder,exceptions,14
-polar_decoder,hold_slack_ns,0.005984
+polar_decoder,hold_slack_ns,0.006143
 polar_decoder,max_delays_ns,0.909
 polar_decoder,period_ns,0.909
-polar_decoder,power_mw,99.0746
-polar_decoder,setup_slack_ns,0.032009
+polar_decoder,power_mw,99.0742
+polar_decoder,setup_slack_ns,0.029543
 polar_decoder,synth_cells,46561
 polar_decoder,timed_endpoints,46004
-polar_decoder,wire_length_um,754410
+polar_decoder,wire_length_um,754445

@@ -6,41 +6,38 @@
 32 butterfly units and twelve `fakeram_256x128` message banks, and is built
 flat on ASAP7 at 1.1 GHz with OpenROAD-flow-scripts.
 
-![Routed design of release 1.1, macro row in the north](runs/release-1.1.png)
+![Routed design of release 1.2, macro row in the north](runs/release-1.2.png)
 
-Release 1.1 is commit `909d32a`. Its run is `make signoff
+Release 1.2 is commit `6f799d6`. Its run is `make signoff
 SIGNOFF_FLAGS=--record` from a clean checkout of that commit, with `build/`
-empty, at eight threads ([release 1.1 record](runs/release-1.1.rst)):
+empty, at eight threads ([release 1.2 record](runs/release-1.2.rst)):
 synthesis to GDS, the ECO stage on the routed database, the sign-off in both
 modes at SS, TT and FF, the own checks and the views. It ended `SIGNOFF PASS
-polar_decoder: 27 passed`, with setup met by +31.9 ps at SS and hold by
-+8.5 ps at FF. It took 5 hours 5 minutes on this machine (the same flow took
-2 hours 11 minutes on the one before it, with identical placement and tree
-results; a four-thread trial ran beside its last stages). At that commit
+polar_decoder: 27 passed`, with setup met by +29.5 ps at SS and hold by
++6.1 ps at FF. It took 2 hours 41 minutes to the sign-off verdict on this machine. At that commit
 `make layout` rebuilds the database, `make views` the views and `make signoff
-SIGNOFF_FLAGS=--record` the whole run. The commit after its record adds a
-change to the global route's finishing script (see Open), which has had no
-full run.
+SIGNOFF_FLAGS=--record` the whole run; later commits change run records and
+documents only.
 
 The design is not signed off in full. Of the own checks, scan shift, the
-four-state run, the clock report (313.3 ps insertion, 59.8 ps skew, worst
-clock-net slew 44.3 ps at SS), the SLVT share and the utilization pass; the
-clock wire by layer fails, with 48.6 um of trunk wire below M6 outside the
-2 um pin-access window on 31 of 589 trunk nets. It stands in `signoff/pending`
-with its cause, after three runs with different fixes and a trial that cut it
-to 10.8 um (see Open). The RTL is frozen (specification, "RTL freeze"):
-P = 32, core 270.918 x 180.630 um, die 275.238 x 184.950 um.
+four-state run, the clock report (313.4 ps insertion, 59.8 ps skew, worst
+clock-net slew 39.7 ps at SS), the SLVT share and the utilization pass; the
+clock wire by layer fails, with 11.8 um of trunk wire below M6 outside the
+2 um pin-access window on 7 of 590 trunk nets. It stands in `signoff/pending`
+with its cause, after six runs with different fixes (see Open). The RTL is
+frozen (specification, "RTL freeze"): P = 32, core 270.918 x 180.630 um, die
+275.238 x 184.950 um.
 
 ## Targets and results
 
-Figures from the release 1.1 run (commit `909d32a`).
+Figures from the release 1.2 run (commit `6f799d6`).
 
-| Target | Limit | Release 1.1 |
+| Target | Limit | Release 1.2 |
 |---|---|---|
-| Core clock at SS, 0.63 V, 100 C, with OCV, aging and uncertainty | 909 ps | setup +31.9 ps (func, SS); +181.2 ps at TT, +235.8 ps at FF; shift +737.8 ps at SS |
-| Hold | 0 ps | +8.5 ps at FF, +21.1 ps at TT, +38.5 ps at SS, in both modes |
+| Core clock at SS, 0.63 V, 100 C, with OCV, aging and uncertainty | 909 ps | setup +29.5 ps (func, SS); +181.9 ps at TT, +236.7 ps at FF; shift +737.9 ps at SS |
+| Hold | 0 ps | +6.1 ps at FF, +14.6 ps at TT, +30.4 ps at SS, in both modes |
 | Iteration time, N = 512, P = 32 | 324 cycles | 269 cycles (`bench_iteration_cycles`) |
-| Size, buffers and ties aside | about 50,000 (check: 150,000) | 43,593 logic cells, 46,561 after synthesis, 68,970 placed after the flow |
+| Size, buffers and ties aside | about 50,000 (check: 150,000) | 43,593 logic cells, 46,561 after synthesis, 68,971 placed after the flow |
 | Starting utilization, synthesized cells and macros over the core | 48% | 48.05% (`make utilization`); 49.72% at the floorplan with the scan flops, 55.44% routed |
 | Outline | 3:2, long side east-west; die 50,905 to 50,906 um2 | core 270.918 x 180.630 um (48,935.9 um2), die 275.238 x 184.950 um (50,905.3 um2) |
 | Global-route overflow | none | 0, after 13 extra iterations, 879,448 um |
@@ -49,11 +46,11 @@ Figures from the release 1.1 run (commit `909d32a`).
 | Scan shift through every chain | 9 chains, pattern after exactly each length | 8 chains of 1,303 or 1,304 flops on `core_clk` and 90 on `apb_pclk`, 10,519 flops, 0 wrong bits (`make scan-shift`) |
 | Crossings, structure, equivalence, RTL comparison, gate-level bench | sign-off checks | pass |
 | SLVT share | 35% of cells | 9.2% (`make vt-share`) |
-| Clock insertion and skew at SS with aging | 350 ps, 80 ps | 313.3 ps, 59.8 ps, extracted (`make clock-report`) |
-| Clock slew | 45 ps on clock nets at SS, at register clock pins at TT | SS clock nets: 0 of 12,902 pins over, worst 44.3 ps (`make clock-report`); TT register pins: 42.9 ps (sign-off `clocks`) |
-| Port skew of `core_clk` | 45.45 ps | 24.5 ps at SS |
-| Clock trunks on M6 and M7 only | no trunk below M6 outside pin access | 48.6 um on 31 trunk nets, against 8,023.4 um on M6 and M7 (`make clock-layers`; missed, in `signoff/pending`) |
-| Maximum transition | 90 ps | 0 pins over at every corner, worst 85.5 ps at SS |
+| Clock insertion and skew at SS with aging | 350 ps, 80 ps | 313.4 ps, 59.8 ps, extracted (`make clock-report`) |
+| Clock slew | 45 ps on clock nets at SS, at register clock pins at TT | SS clock nets: 0 of 12,905 pins over, worst 39.7 ps (`make clock-report`); TT register pins: 32.6 ps (sign-off `clocks`) |
+| Port skew of `core_clk` | 45.45 ps | 24.7 ps at SS |
+| Clock trunks on M6 and M7 only | no trunk below M6 outside pin access | 11.8 um on 7 trunk nets, against 8,120.5 um on M6 and M7 (`make clock-layers`; missed, in `signoff/pending`) |
+| Maximum transition | 90 ps | 0 pins over at every corner, worst 86.2 ps at SS |
 | Static IR drop | 2% per rail | 1.24% VDD, 1.23% VSS |
 | Power of the workload at TT | none set | 99.1 mW, 74.2 mW of it in the macros (estimate: typical-only SRAM model) |
 | Bench coverage | 90% lines and branches | 100% lines, 99.65% branches |
@@ -119,22 +116,22 @@ is ASAP7 as installed with the flow.
 ## Open
 
 The one miss stands in `signoff/pending` with its figure and cause, and the
-[release 1.1 record](runs/release-1.1.rst) gives it in full.
+[release 1.2 record](runs/release-1.2.rst) gives it in full.
 
-- Clock trunks: 48.6 um of trunk wire below M6 outside the 2 um pin-access
-  window on 31 trunk nets (36.8 um in release 1.0, 46.4 um in the split pass,
-  39.0 um in the leaf-trunk pass). Most of it is short M5 jogs by which the
-  detailed router moves an M6 run over by a track or two, since the trunk
-  guides give M7 only where the global route turned, and vertical M5 runs of
-  up to 3.8 um from a pin's via stack; 18.8 um lie on two leaf nets that the
-  ECO stage's split turns into trunk nets, which keep their leaf guides. A
-  trial on the release run's base route that mirrored each trunk net's M6
-  guides onto M7 (and M7 onto M6) and routed those nets again read 10.8 um on
-  9 nets. From the commit after the release 1.1 record on, the global
-  route's finishing script mirrors the M6 and M7 guides of every trunk net
-  (5,762 guides added on 588 nets when tried on the release run's
-  global-route database); that has had no full run. The nets that the ECO
-  split turns into trunk nets still keep their leaf guides.
+- Clock trunks: 11.8 um of trunk wire below M6 outside the 2 um pin-access
+  window on 7 of 590 trunk nets (36.8 um in release 1.0, 46.4 um in the split
+  pass, 39.0 um in the leaf-trunk pass, 48.6 um in release 1.1, 49.8 um in
+  the mirror pass). Mirrored M6/M7 guides at global route, lifted trunk guides
+  for the nets that the ECO split turns into trunk nets, and one rerouting
+  round of the offending nets in the ECO stage brought it there; a second
+  round on the same nets changed nothing (mirror-pass record). Most of what
+  is left is vertical M5 runs from trunk pins under or beside the M7 strap
+  pairs of the power grid (5.4 um on `clknet_leaf_1_core_clk_regs`, 2.4 um on
+  `clknet_leaf_24_core_clk_regs`), found by reading the wires and the grid.
+  Moving trunk cells off every M7 strap column (not only off the M6/M7
+  crossings, as the tree step does now) is the next fix; a trial of it moved
+  375 cells at the tree step with unchanged tree timing, and was stopped in
+  its detailed route for time, so it has no result.
 - Global route: routing cells at a usage of 200 on trunk nets beside M6 strap
   pairs; moving trunk cells off the M6/M7 crossings cut the extra iterations
   from 30 to 12 (13 in release 1.1), and the cells under an M6 pair alone are
