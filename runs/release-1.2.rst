@@ -5,7 +5,8 @@ Release 1.2: clean-checkout sign-off with trunk rerouting in the ECO stage, SIGN
 ``6f799d6``, with ``build/`` an empty cache folder, at eight threads, started
 at 03:02. The base detailed route ended at 04:16, the ECO stage's database
 at 05:24 and the sign-off verdict at 05:43; the own checks and the views
-followed (section "Own checks"). Until 04:50 a four-thread trial ran beside
+followed, and the run ended at 06:01 with exit status 2, from the failing
+own check (section "Own checks"). Until 04:50 a four-thread trial ran beside
 it (section "Trial stopped"). The release's database and figures come from
 this run.
 
@@ -147,7 +148,9 @@ Scan shift through all nine chains (10,519 flops), the four-state run (with
 its run without reset failing as it must), the clock report (313.4 ps
 insertion, 59.8 ps skew, 0 of 12,905 ``core_clk`` clock-net pins over 45 ps,
 worst 39.7 ps at ``clkbuf_leaf_29_core_clk/A``), the SLVT share and the
-utilization (48.05% at sizing) passed in the run's own checks.
+utilization (48.05% at sizing) passed in the run's own checks. The views were
+built from the ECO stage's database, and their check passed
+(``check_views: PASS (0 arcs off, 0 other failures)``).
 
 Trial stopped
 -------------

@@ -14,7 +14,9 @@ empty, at eight threads ([release 1.2 record](runs/release-1.2.rst)):
 synthesis to GDS, the ECO stage on the routed database, the sign-off in both
 modes at SS, TT and FF, the own checks and the views. It ended `SIGNOFF PASS
 polar_decoder: 27 passed`, with setup met by +29.5 ps at SS and hold by
-+6.1 ps at FF. It took 2 hours 41 minutes to the sign-off verdict on this machine. At that commit
++6.1 ps at FF. It took 2 hours 41 minutes to the sign-off verdict and 3 hours in all
+on this machine, with a four-thread trial beside it for its first 1 hour 48
+minutes. At that commit
 `make layout` rebuilds the database, `make views` the views and `make signoff
 SIGNOFF_FLAGS=--record` the whole run; later commits change run records and
 documents only.
