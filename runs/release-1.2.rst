@@ -5,7 +5,7 @@ Release 1.2: clean-checkout sign-off with trunk rerouting in the ECO stage, SIGN
 ``6f799d6``, with ``build/`` an empty cache folder, at eight threads, started
 at 03:02. The base detailed route ended at 04:16, the ECO stage's database
 at 05:24 and the sign-off verdict at 05:43; the own checks and the views
-followed, and the run ended at 06:01 with exit status 2, from the failing
+followed, and the run ended at 06:02 with exit status 2, from the failing
 own check (section "Own checks"). Until 04:50 a four-thread trial ran beside
 it (section "Trial stopped"). The release's database and figures come from
 this run.
