@@ -281,19 +281,23 @@ proc ::balance_clock_trunk {} {
     }
 }
 
-# Trunk nets route on M6 and M7 only. Where a cell with a trunk net's pin stands under a
-# crossing of an M6 strap pair and an M7 strap pair, the routing cell of that pin has no M6 or
-# M7 track in any direction, and the global router sat on it for 30 extra iterations at a usage
-# of 200 (the stop_unit gates' nets at y = 26.2 um in a trial of e9e250f, beside
-# core.right_side.group[4].permute_gate in the routed pass). Such a cell moves off the M7 strap
-# pair by margin um, to be legalized by the next detailed placement.
-proc ::clear_trunk_strap_crossings {{margin 1.0}} {
+# Trunk nets route on M6 and M7 only, and M7 runs upright. Where a cell with a trunk net's pin
+# stands under an M7 strap pair, the trunk's M7 wire cannot come down onto the pin, and the
+# router takes M5 instead: in release 1.2 the longest trunk wire below M6 was 5.4 um of M5 at
+# x = 50.17 um under the VSS strap at 49.888 to 50.432 um (clknet_leaf_1_core_clk_regs, to the
+# dummy load clkload524), and the next 2.4 um at x = 115.74 um under the VDD strap (to
+# cts_clock_split_7). Where the cell also stands under an M6 strap pair, its routing cell has no
+# M6 or M7 track in any direction, and the global router sat on it for 30 extra iterations at a
+# usage of 200 (the stop_unit gates' nets at y = 26.2 um in a trial of e9e250f, beside
+# core.right_side.group[4].permute_gate in the routed pass). Each such cell moves off the M7
+# strap pair by margin um, to be legalized by the next detailed placement; the names of the
+# moved cells are returned.
+proc ::clear_trunk_strap_columns {{margin 1.0}} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
     set margin_dbu [expr {round($margin * $units)}]
 
-    # Strap boxes on M6 and M7
-    set m6 {}
+    # Strap boxes on M7
     set m7 {}
     foreach name {VDD VSS} {
         foreach swire [[$block findNet $name] getSWires] {
@@ -303,9 +307,7 @@ proc ::clear_trunk_strap_crossings {{margin 1.0}} {
                 }
                 set layer [[$box getTechLayer] getName]
                 set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                if {$layer eq "M6"} {
-                    lappend m6 $rect
-                } elseif {$layer eq "M7"} {
+                if {$layer eq "M7"} {
                     lappend m7 $rect
                 }
             }
@@ -334,24 +336,13 @@ proc ::clear_trunk_strap_crossings {{margin 1.0}} {
         }
     }
 
-    set moved 0
+    set moved {}
     dict for {name inst} $cells {
         set box [$inst getBBox]
         set x0 [expr {[$box xMin] - $margin_dbu}]
         set y0 [expr {[$box yMin] - $margin_dbu}]
         set x1 [expr {[$box xMax] + $margin_dbu}]
         set y1 [expr {[$box yMax] + $margin_dbu}]
-        set under_m6 0
-        foreach rect $m6 {
-            lassign $rect a b c d
-            if {$a < $x1 && $c > $x0 && $b < $y1 && $d > $y0} {
-                set under_m6 1
-                break
-            }
-        }
-        if {!$under_m6} {
-            continue
-        }
         # The M7 pair under the cell: its two straps' joint x extent
         set left ""
         set right ""
@@ -380,10 +371,10 @@ proc ::clear_trunk_strap_crossings {{margin 1.0}} {
             set new_x [expr {$left - $margin_dbu - $width}]
         }
         $inst setLocation $new_x $y
-        utl::info FLW 945 [format "trunk strap crossing: %s moves %.2f um off the M7 straps at x = %.2f um" \
+        utl::info FLW 945 [format "trunk strap column: %s moves %.2f um off the M7 straps at x = %.2f um" \
             $name [expr {abs($new_x - $x) / double($units)}] [expr {$left / double($units)}]]
-        incr moved
+        lappend moved $name
     }
-    utl::info FLW 946 "trunk strap crossing: $moved cells moved"
+    utl::info FLW 946 "trunk strap column: [llength $moved] cells moved"
     return $moved
 }

@@ -69,8 +69,8 @@ report_tns -min -digits 1
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
 repair_timing_helper -max_buffer_percent 40
 
-# Trunk cells off the M6 and M7 strap crossings (flow/clock_trunk.tcl)
-::clear_trunk_strap_crossings
+# Trunk cells off the M7 strap pairs (flow/clock_trunk.tcl)
+::clear_trunk_strap_columns
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -150,6 +150,14 @@ foreach domain {apb core} {
     }
 }
 
+# Cells of trunk nets off the M7 strap pairs, as at the tree step (flow/clock_trunk.tcl): the
+# split's buffers, and the cells of leaf nets that the split turned into trunk nets, such as
+# the tree's dummy loads. They legalize and route again as new cells.
+source $::env(PROJECT_ROOT)/flow/clock_trunk.tcl
+foreach name [::clear_trunk_strap_columns] {
+    dict unset masters $name
+}
+
 # Legalize the new and resized cells only
 set changed {}
 set held {}
