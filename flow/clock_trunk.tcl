@@ -281,24 +281,24 @@ proc ::balance_clock_trunk {} {
     }
 }
 
-# Trunk nets route on M6 and M7 only, and M7 runs upright. Where a cell with a trunk net's pin
-# stands under an M7 strap pair, the trunk's M7 wire cannot come down onto the pin, and the
-# router takes M5 instead: in release 1.2 the longest trunk wire below M6 was 5.4 um of M5 at
-# x = 50.17 um under the VSS strap at 49.888 to 50.432 um (clknet_leaf_1_core_clk_regs, to the
-# dummy load clkload524), and the next 2.4 um at x = 115.74 um under the VDD strap (to
-# cts_clock_split_7). Where the cell also stands under an M6 strap pair, its routing cell has no
-# M6 or M7 track in any direction, and the global router sat on it for 30 extra iterations at a
-# usage of 200 (the stop_unit gates' nets at y = 26.2 um in a trial of e9e250f, beside
-# core.right_side.group[4].permute_gate in the routed pass). Each such cell moves off the M7
-# strap pair by margin um, to be legalized by the next detailed placement; the names of the
-# moved cells are returned.
+# Trunk nets route on M6 and M7 only, with M6 across and M7 upright. Where a cell with a trunk
+# net's pin stands under an M7 strap pair, the trunk's M7 wire cannot come down onto the pin,
+# and the router takes M5 instead; under an M6 strap pair, M4 takes the place of M6. In release
+# 1.2 the longest trunk wire below M6 was 5.4 um of M5 at x = 50.17 um under the VSS strap at
+# 49.888 to 50.432 um (clknet_leaf_1_core_clk_regs, to the dummy load clkload524), and the next
+# 2.4 um at x = 115.74 um under the VDD strap (to cts_clock_split_7). The global router reads
+# these cells as edges without capacity for the trunk nets, at a usage of about 200 against 20:
+# of its congestion cells after five extra iterations, 211 of 218 upright ones lay under M7
+# pairs and 214 of 249 level ones under M6 pairs, and it sat 13 extra iterations on them. Each
+# such cell moves off the strap pairs by margin um, to be legalized by the next detailed
+# placement; the names of the moved cells are returned.
 proc ::clear_trunk_strap_columns {{margin 1.0}} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
     set margin_dbu [expr {round($margin * $units)}]
 
-    # Strap boxes on M7
-    set m7 {}
+    # Strap boxes on M6 and M7
+    set straps [dict create M6 {} M7 {}]
     foreach name {VDD VSS} {
         foreach swire [[$block findNet $name] getSWires] {
             foreach box [$swire getWires] {
@@ -306,9 +306,8 @@ proc ::clear_trunk_strap_columns {{margin 1.0}} {
                     continue
                 }
                 set layer [[$box getTechLayer] getName]
-                set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                if {$layer eq "M7"} {
-                    lappend m7 $rect
+                if {[dict exists $straps $layer]} {
+                    dict lappend straps $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
                 }
             }
         }
@@ -336,45 +335,78 @@ proc ::clear_trunk_strap_columns {{margin 1.0}} {
         }
     }
 
+    set row [lindex [$block getRows] 0]
+    lassign [$row getOrigin] row_x row_y
+    set row_height [[$row getSite] getHeight]
+    set site_width [[$row getSite] getWidth]
     set moved {}
     dict for {name inst} $cells {
         set box [$inst getBBox]
-        set x0 [expr {[$box xMin] - $margin_dbu}]
-        set y0 [expr {[$box yMin] - $margin_dbu}]
-        set x1 [expr {[$box xMax] + $margin_dbu}]
-        set y1 [expr {[$box yMax] + $margin_dbu}]
-        # The M7 pair under the cell: its two straps' joint x extent
-        set left ""
-        set right ""
-        foreach rect $m7 {
-            lassign $rect a b c d
-            if {$a < $x1 && $c > $x0 && $b < $y1 && $d > $y0} {
-                set left [expr {$left eq "" ? $a : min($left, $a)}]
-                set right [expr {$right eq "" ? $c : max($right, $c)}]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        lassign [$inst getLocation] x y
+        set new_x $x
+        set new_y $y
+
+        # Off the M7 pair: its straps' joint x extent, to the nearer side and a whole site
+        lassign [::strap_span [dict get $straps M7] $x0 $y0 $x1 $y1 $margin_dbu 0] left right
+        if {$left ne ""} {
+            if {($x0 + $x1) / 2 >= ($left + $right) / 2} {
+                set sites [expr {int(ceil(($right + $margin_dbu - $row_x) / double($site_width)))}]
+            } else {
+                set sites [expr {int(floor(($left - $margin_dbu - ($x1 - $x0) - $row_x) / double($site_width)))}]
             }
+            set new_x [expr {$row_x + $sites * $site_width}]
         }
-        if {$left eq ""} {
+
+        # Off the M6 pair in the same way, across its joint y extent, onto a whole row
+        lassign [::strap_span [dict get $straps M6] $x0 $y0 $x1 $y1 $margin_dbu 1] bottom top
+        if {$bottom ne ""} {
+            if {($y0 + $y1) / 2 >= ($bottom + $top) / 2} {
+                set rows [expr {int(ceil(($top + $margin_dbu - $row_y) / double($row_height)))}]
+            } else {
+                set rows [expr {int(floor(($bottom - $margin_dbu - ($y1 - $y0) - $row_y) / double($row_height)))}]
+            }
+            set new_y [expr {$row_y + $rows * $row_height}]
+        }
+
+        if {$new_x == $x && $new_y == $y} {
             continue
         }
-        foreach rect $m7 {
-            lassign $rect a b c d
-            if {$b < $y1 && $d > $y0 && $a < $right + $margin_dbu && $c > $left - $margin_dbu} {
-                set left [expr {min($left, $a)}]
-                set right [expr {max($right, $c)}]
-            }
-        }
-        set width [expr {[$box xMax] - [$box xMin]}]
-        lassign [$inst getLocation] x y
-        if {([$box xMin] + [$box xMax]) / 2 >= ($left + $right) / 2} {
-            set new_x [expr {$right + $margin_dbu}]
-        } else {
-            set new_x [expr {$left - $margin_dbu - $width}]
-        }
-        $inst setLocation $new_x $y
-        utl::info FLW 945 [format "trunk strap column: %s moves %.2f um off the M7 straps at x = %.2f um" \
-            $name [expr {abs($new_x - $x) / double($units)}] [expr {$left / double($units)}]]
+        $inst setLocation $new_x $new_y
+        utl::info FLW 945 [format "trunk strap pair: %s moves by %.2f, %.2f um" $name \
+            [expr {($new_x - $x) / double($units)}] [expr {($new_y - $y) / double($units)}]]
         lappend moved $name
     }
-    utl::info FLW 946 "trunk strap column: [llength $moved] cells moved"
+    utl::info FLW 946 "trunk strap pair: [llength $moved] cells moved"
     return $moved
+}
+
+# Joint extent, across the straps (x for upright straps, y for level ones), of the strap pair
+# within margin of a box, or two empty values.
+proc ::strap_span {rects x0 y0 x1 y1 margin level} {
+    set low ""
+    set high ""
+    foreach rect $rects {
+        lassign $rect a b c d
+        if {$a < $x1 + $margin && $c > $x0 - $margin && $b < $y1 + $margin && $d > $y0 - $margin} {
+            lassign [expr {$level ? [list $b $d] : [list $a $c]}] from to
+            set low [expr {$low eq "" ? $from : min($low, $from)}]
+            set high [expr {$high eq "" ? $to : max($high, $to)}]
+        }
+    }
+    if {$low eq ""} {
+        return {"" ""}
+    }
+    foreach rect $rects {
+        lassign $rect a b c d
+        lassign [expr {$level ? [list $b $d $a $c] : [list $a $c $b $d]}] from to along_from along_to
+        set along_low [expr {$level ? $x0 : $y0}]
+        set along_high [expr {$level ? $x1 : $y1}]
+        if {$along_from < $along_high + $margin && $along_to > $along_low - $margin
+                && $from < $high + $margin && $to > $low - $margin} {
+            set low [expr {min($low, $from)}]
+            set high [expr {max($high, $to)}]
+        }
+    }
+    return [list $low $high]
 }
