@@ -679,18 +679,26 @@ The flow builds the tree in these steps, in this order:
 8. The scan chains are re-stitched by clock arrival, after every step that
    changes an arrival.
 9. After the tree step's timing repair, every cell with a pin on a trunk net
-   that stands within 1 um of a crossing of an M6 strap pair and an M7 strap
-   pair moves 1 um clear of the M7 pair. Under such a crossing the pin's
-   routing cell has no M6 or M7 track in any direction, and the global router
-   spent its 30 extra iterations there at a usage of 200 against a capacity
-   of 13 to 22 (the stop_unit gates' nets at y = 26.2 um in the stopped run
-   of commit ``e9e250f`` and in its trial, one cell beside
-   ``core.right_side.group[4].permute_gate`` in the routed pass). On the
-   trial's tree-step database 66 cells moved at a 0.6 um margin, and after
-   legalization 3 stood within 0.3 um of a pair again, hence the 1 um. In
-   the split pass 115 cells moved and the extra iterations fell from 30 to
-   12, while cells under an M6 pair alone still showed the usage of 200, so
-   the crossing is not the whole cause.
+   that stands within 1 um of an M6 or M7 strap pair moves clear of it by
+   1 um, onto the nearest whole row or site, and the ECO stage does the same
+   for its new buffers and for the cells of leaf nets that its split turns
+   into trunk nets. Trunk nets have only M6 across and M7 upright, so under
+   an M7 pair the trunk cannot come down onto the pin and the router runs on
+   M5 instead, and under an M6 pair on M4. In release 1.2 the two longest
+   trunk runs below M6 were such (5.4 um of M5 under the M7 ``VSS`` strap at
+   x = 49.888 um to the dummy load ``clkload524``, 2.4 um under the M7
+   ``VDD`` strap at x = 115.424 um to ``cts_clock_split_7``), and one of
+   1.1 um ran on M4 beside the M6 ``VSS`` strap at y = 58.416 um. The global
+   router reads these routing cells as edges without capacity for the trunk
+   nets, at a usage of about 200 against a capacity of 13 to 22. In release
+   1.2, of its congestion cells after five extra iterations, 211 of the 218
+   upright ones lay under M7 pairs and 214 of the 249 level ones under M6
+   pairs, and it took 13 extra iterations to clear them. An earlier version
+   moved only the cells under a crossing of both pairs, which cut the extra
+   iterations from 30 to 12 in the split pass. On release 1.2's tree-step
+   database, 837 trunk cells stood within 1 um of a pair and 316 on or over
+   one; after the move and legalization 2 stood over a pair and 25 within
+   0.5 um.
 
 Insertion estimate
 ~~~~~~~~~~~~~~~~~~
