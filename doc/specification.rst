@@ -698,7 +698,9 @@ The flow builds the tree in these steps, in this order:
    iterations from 30 to 12 in the split pass. On release 1.2's tree-step
    database, 837 trunk cells stood within 1 um of a pair and 316 on or over
    one; after the move and legalization 2 stood over a pair and 25 within
-   0.5 um.
+   0.5 um. In release 1.3 the global route took 10 extra iterations, none of
+   its congestion cells lay under an M6 pair, and the trunk wire below M6
+   fell from 11.8 to 4.0 um (release 1.3 record).
 
 Insertion estimate
 ~~~~~~~~~~~~~~~~~~

@@ -209,3 +209,15 @@ standard-cell area without the macros. Figures marked "flow view" are the flow's
      - 0
      - 0 before and after the ECO stage; drc pass
      - 10,278
+   * - `release-1.3 <release-1.3.rst>`_
+     - 8dfc867, clean checkout
+     - ``make signoff``: trunk cells clear of every M6 and M7 strap pair at the
+       tree step and in the ECO stage, GDS, full sign-off (``SIGNOFF PASS``,
+       27 checks), own checks (clock wire by layer fails: 4.0 um of trunk
+       below M6 on 3 nets), views
+     - +64.8
+     - 0
+     - +7.3
+     - 0
+     - 0 before and after the ECO stage; drc pass
+     - 10,270

@@ -6,55 +6,54 @@
 32 butterfly units and twelve `fakeram_256x128` message banks, and is built
 flat on ASAP7 at 1.1 GHz with OpenROAD-flow-scripts.
 
-![Routed design of release 1.2, macro row in the north](runs/release-1.2.png)
+![Routed design of release 1.3, macro row in the north](runs/release-1.3.png)
 
-Release 1.2 is commit `6f799d6`. Its run is `make signoff
+Release 1.3 is commit `8dfc867`. Its run is `make signoff
 SIGNOFF_FLAGS=--record` from a clean checkout of that commit, with `build/`
-empty, at eight threads ([release 1.2 record](runs/release-1.2.rst)):
+empty, at eight threads ([release 1.3 record](runs/release-1.3.rst)):
 synthesis to GDS, the ECO stage on the routed database, the sign-off in both
 modes at SS, TT and FF, the own checks and the views. It ended `SIGNOFF PASS
-polar_decoder: 27 passed`, with setup met by +29.5 ps at SS and hold by
-+6.1 ps at FF. It took 2 hours 41 minutes to the sign-off verdict and 3 hours in all
-on this machine, with a four-thread trial beside it for its first 1 hour 48
-minutes. At that commit
-`make layout` rebuilds the database, `make views` the views and `make signoff
-SIGNOFF_FLAGS=--record` the whole run; later commits change run records and
-documents only.
+polar_decoder: 27 passed`, with setup met by +64.8 ps at SS and hold by
++7.3 ps at FF. It took 2 hours 22 minutes to the sign-off verdict and 2 hours
+40 minutes in all on this machine, with four-thread trials beside it for its
+first 37 minutes. At that commit `make layout` rebuilds the database, `make
+views` the views and `make signoff SIGNOFF_FLAGS=--record` the whole run;
+later commits change run records and documents only.
 
 The design is not signed off in full. Of the own checks, scan shift, the
-four-state run, the clock report (313.4 ps insertion, 59.8 ps skew, worst
-clock-net slew 39.7 ps at SS), the SLVT share and the utilization pass; the
-clock wire by layer fails, with 11.8 um of trunk wire below M6 outside the
-2 um pin-access window on 7 of 590 trunk nets. It stands in `signoff/pending`
-with its cause, after six runs with different fixes (see Open). The RTL is
+four-state run, the clock report (315.6 ps insertion, 58.6 ps skew, worst
+clock-net slew 42.9 ps at SS), the SLVT share and the utilization pass. The
+clock wire by layer fails, with 4.0 um of trunk wire below M6 outside the
+2 um pin-access window on 3 of 589 trunk nets. It stands in `signoff/pending`
+with its cause, after seven runs with different fixes (see Open). The RTL is
 frozen (specification, "RTL freeze"): P = 32, core 270.918 x 180.630 um, die
 275.238 x 184.950 um.
 
 ## Targets and results
 
-Figures from the release 1.2 run (commit `6f799d6`).
+Figures from the release 1.3 run (commit `8dfc867`).
 
-| Target | Limit | Release 1.2 |
+| Target | Limit | Release 1.3 |
 |---|---|---|
-| Core clock at SS, 0.63 V, 100 C, with OCV, aging and uncertainty | 909 ps | setup +29.5 ps (func, SS); +181.9 ps at TT, +236.7 ps at FF; shift +737.9 ps at SS |
-| Hold | 0 ps | +6.1 ps at FF, +14.6 ps at TT, +30.4 ps at SS, in both modes |
+| Core clock at SS, 0.63 V, 100 C, with OCV, aging and uncertainty | 909 ps | setup +64.8 ps (func, SS); +183.1 ps at TT, +237.9 ps at FF; shift +737.6 ps at SS |
+| Hold | 0 ps | +7.3 ps at FF, +15.9 ps at TT, +31.7 ps at SS, in both modes |
 | Iteration time, N = 512, P = 32 | 324 cycles | 269 cycles (`bench_iteration_cycles`) |
-| Size, buffers and ties aside | about 50,000 (check: 150,000) | 43,593 logic cells, 46,561 after synthesis, 68,971 placed after the flow |
-| Starting utilization, synthesized cells and macros over the core | 48% | 48.05% (`make utilization`); 49.72% at the floorplan with the scan flops, 55.44% routed |
+| Size, buffers and ties aside | about 50,000 (check: 150,000) | 43,593 logic cells, 46,561 after synthesis, 68,847 placed after the flow |
+| Starting utilization, synthesized cells and macros over the core | 48% | 48.05% (`make utilization`); 49.72% at the floorplan with the scan flops, 55.43% routed |
 | Outline | 3:2, long side east-west; die 50,905 to 50,906 um2 | core 270.918 x 180.630 um (48,935.9 um2), die 275.238 x 184.950 um (50,905.3 um2) |
-| Global-route overflow | none | 0, after 13 extra iterations, 879,448 um |
+| Global-route overflow | none | 0, after 10 extra iterations, 876,811 um |
 | Detailed-route violations | none | 0 (before and after the ECO stage) |
 | LVS, DRC | sign-off checks | pass (drc on its default sample of 107 of 532 windows) |
 | Scan shift through every chain | 9 chains, pattern after exactly each length | 8 chains of 1,303 or 1,304 flops on `core_clk` and 90 on `apb_pclk`, 10,519 flops, 0 wrong bits (`make scan-shift`) |
 | Crossings, structure, equivalence, RTL comparison, gate-level bench | sign-off checks | pass |
 | SLVT share | 35% of cells | 9.2% (`make vt-share`) |
-| Clock insertion and skew at SS with aging | 350 ps, 80 ps | 313.4 ps, 59.8 ps, extracted (`make clock-report`) |
-| Clock slew | 45 ps on clock nets at SS, at register clock pins at TT | SS clock nets: 0 of 12,905 pins over, worst 39.7 ps (`make clock-report`); TT register pins: 32.6 ps (sign-off `clocks`) |
-| Port skew of `core_clk` | 45.45 ps | 24.7 ps at SS |
-| Clock trunks on M6 and M7 only | no trunk below M6 outside pin access | 11.8 um on 7 trunk nets, against 8,120.5 um on M6 and M7 (`make clock-layers`; missed, in `signoff/pending`) |
-| Maximum transition | 90 ps | 0 pins over at every corner, worst 86.2 ps at SS |
-| Static IR drop | 2% per rail | 1.24% VDD, 1.23% VSS |
-| Power of the workload at TT | none set | 99.1 mW, 74.2 mW of it in the macros (estimate: typical-only SRAM model) |
+| Clock insertion and skew at SS with aging | 350 ps, 80 ps | 315.6 ps, 58.6 ps, extracted (`make clock-report`) |
+| Clock slew | 45 ps on clock nets at SS, at register clock pins at TT | SS clock nets: 0 of 12,903 pins over, worst 42.9 ps (`make clock-report`); TT register pins: 39.0 ps (sign-off `clocks`) |
+| Port skew of `core_clk` | 45.45 ps | 23.3 ps at SS |
+| Clock trunks on M6 and M7 only | no trunk below M6 outside pin access | 4.0 um on 3 trunk nets, against 8,159.6 um on M6 and M7 (`make clock-layers`; missed, in `signoff/pending`) |
+| Maximum transition | 90 ps | 0 pins over at every corner, worst 85.6 ps at SS |
+| Static IR drop | 2% per rail | 1.23% VDD, 1.22% VSS |
+| Power of the workload at TT | none set | 99.0 mW, 74.2 mW of it in the macros (estimate: typical-only SRAM model) |
 | Bench coverage | 90% lines and branches | 100% lines, 99.65% branches |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 control |
 | Views and their check | abstract and models within 2% of the block's timing | built from the ECO database; check passed |
@@ -118,26 +117,25 @@ is ASAP7 as installed with the flow.
 ## Open
 
 The one miss stands in `signoff/pending` with its figure and cause, and the
-[release 1.2 record](runs/release-1.2.rst) gives it in full.
+[release 1.3 record](runs/release-1.3.rst) gives it in full.
 
-- Clock trunks: 11.8 um of trunk wire below M6 outside the 2 um pin-access
-  window on 7 of 590 trunk nets (36.8 um in release 1.0, 46.4 um in the split
-  pass, 39.0 um in the leaf-trunk pass, 48.6 um in release 1.1, 49.8 um in
-  the mirror pass). Mirrored M6/M7 guides at global route, lifted trunk guides
-  for the nets that the ECO split turns into trunk nets, and one rerouting
-  round of the offending nets in the ECO stage brought it there; a second
-  round on the same nets changed nothing (mirror-pass record). Most of what
-  is left is vertical M5 runs from trunk pins under or beside the M7 strap
-  pairs of the power grid (5.4 um on `clknet_leaf_1_core_clk_regs`, 2.4 um on
-  `clknet_leaf_24_core_clk_regs`), found by reading the wires and the grid.
-  Moving trunk cells off every M7 strap column (not only off the M6/M7
-  crossings, as the tree step does now) is the next fix; a trial of it moved
-  375 cells at the tree step with unchanged tree timing, and was stopped in
-  its detailed route for time, so it has no result.
-- Global route: routing cells at a usage of 200 on trunk nets beside M6 strap
-  pairs; moving trunk cells off the M6/M7 crossings cut the extra iterations
-  from 30 to 12 (13 in release 1.1), and the cells under an M6 pair alone are
-  not explained.
+- Clock trunks: 4.0 um of trunk wire below M6 outside the 2 um pin-access
+  window on 3 of 589 trunk nets (11.8 um in release 1.2, 36.8 um in release
+  1.0, and 39.0 to 49.8 um in the four runs between). Mirrored M6/M7 guides
+  at global route, lifted trunk guides for the nets that the ECO split turns
+  into trunk nets, one rerouting round of the offending nets in the ECO
+  stage, and trunk cells 1 um clear of every M6 and M7 strap pair brought it
+  there. What is left is 2.95 um of M5 from the register tree's root buffer,
+  which stands 1.2 um below an M6 strap pair, and two jogs of 0.46 and
+  0.62 um through M4 and M5 in the middle of M6 runs. The detailed router
+  takes such jogs off its guides, and temporary M4/M5 obstructions along the
+  nets' guides did not converge in a trial.
+- Global route: 10 extra iterations (13 in release 1.2). The routing cells at
+  a usage of about 200 lay under M6 and M7 strap pairs, where trunk nets find
+  no track. With trunk cells clear of the pairs, those under M6 pairs are
+  gone. After five extra iterations 95 of the 150 left lie in rows where
+  three or four trunk nets run side by side, which the router clears by
+  detours, and 45 still under M7 pairs.
 - The tree step's register split uses a `BUFx8` for the registers that a
   split leaf net keeps, and the ECO stage a `BUFx16f` (design review C18);
   the tree step was not changed, since the ECO stage repairs it on the
