@@ -14,7 +14,7 @@ What is seen at the ports and in the registers is in "Polar decoder
 interface", and the design behind it in "Polar decoder specification".
 
 Every measured figure in these notes comes from one run, the ``make signoff``
-of a clean checkout of commit ``17c9f04`` for release 1.0, named below the
+of a clean checkout of commit ``8dfc867`` for release 1.3, named below the
 release run. The pins and straps are read from its routed
 database, and the other figures from its sign-off report and the project's own checks in
 the same run.
@@ -146,16 +146,16 @@ so the block's drop below starts at those shapes.
      - Left for the top
    * - ``VDD``
      - 1.23% (8.6 mV)
-     - ``clkbuf_2_3_0_core_clk`` (192.8, 63.5)
+     - ``core.right_even.macro[2].memory.macro`` (232.9, 140.9)
      - 0.77% (5.4 mV)
    * - ``VSS``
-     - 1.18% (8.3 mV)
-     - ``core.left_even.macro[1].memory.macro`` (102.6, 140.9)
-     - 0.82% (5.7 mV)
+     - 1.22% (8.5 mV)
+     - ``clkbuf_leaf_19_core_clk_regs`` (125.0, 21.1)
+     - 0.78% (5.5 mV)
 
 The drop comes from the sign-off's ``ir`` check, which solves the block's grid
 statically with the workload's power at TT (see "Power") and the M9 pin shapes
-held at 0.7 V. The average drop over the block is 3.2 mV on ``VDD`` and 3.1 mV
+held at 0.7 V. The average drop over the block is 2.8 mV on ``VDD`` and 2.7 mV
 on ``VSS``. The drops of the levels add, so a cell of the block sees the top's
 drop at the M9 pins plus the block's own. The budget is 2% of the supply on
 each rail, 14 mV at 0.7 V, and the last column is the share of it that the
@@ -188,15 +188,15 @@ the block against the block's pin plus this delay.
      - FF
      - Port registers, farthest from the mean at SS, TT, FF
    * - ``core_clk``
-     - 262.8
-     - 206.8
-     - 178.0
-     - 10.2, 9.6, 9.7
+     - 263.0
+     - 207.2
+     - 178.3
+     - 23.3, 17.2, 14.1
    * - ``apb_pclk``
-     - 62.3
-     - 47.8
-     - 40.1
-     - 2.1, 2.2, 2.4
+     - 58.7
+     - 45.1
+     - 37.8
+     - 1.0, 1.0, 1.1
 
 Each figure is the ``clock_arrival_CLOCK_func_CORNER_ns`` of the sign-off's
 ``clocks`` check. It is the mean, over every register clock pin that the clock
@@ -212,8 +212,8 @@ in ``shift`` are the same.
 
 The project's clock insertion and skew report on the same routed database ("Scripts",
 section "clock_report.tcl") gives the latest late arrival at SS, the figure to
-cover when the top's tree is built for the slowest register. It is 317.7 ps for
-``core_clk``, with 50.0 ps from the earliest to the latest register, and 71.3
+cover when the top's tree is built for the slowest register. It is 315.6 ps for
+``core_clk``, with 58.6 ps from the earliest to the latest register, and 66.6
 ps for ``apb_pclk``. The ``core_clk`` figures are within the specification's
 limits of 350 ps of insertion and 80 ps of skew (Polar decoder specification,
 section "Clock tree", subsection "Limits").
@@ -281,28 +281,28 @@ reference pin.
      - Mean arrival that it stands for (ps)
    * - ``core_clk``
      - SS
-     - ``core.stop_unit.word[6].encoded_word[59]$_DFF_P_/CLK``
-     - 262.8
+     - ``core.stop_unit.word[7].decided[60]$_DFF_P_/CLK``
+     - 263.0
    * - ``core_clk``
      - TT
-     - ``core.scheduler.token_norm[0][3]$_DFF_P_/CLK``
-     - 206.8
+     - ``core.stop_unit.word[4].encoded_word[40]$_DFF_P_/CLK``
+     - 207.2
    * - ``core_clk``
      - FF
-     - ``core.right_side.unit[21].high_register[4]$_DFF_P_/CLK``
-     - 178.0
+     - ``core.array[10].unit.second_sum[0]$_DFF_P_/CLK``
+     - 178.3
    * - ``apb_pclk``
      - SS
-     - ``crossing.latest_status[10]$_SDFFE_PP0P_/CLK``
-     - 62.3
+     - ``registers.norm[1]$_SDFFE_PP1P_/CLK``
+     - 58.7
    * - ``apb_pclk``
      - TT
-     - ``crossing.latest_status[10]$_SDFFE_PP0P_/CLK``
-     - 47.8
+     - ``registers.norm[0]$_SDFFE_PP0P_/CLK``
+     - 45.1
    * - ``apb_pclk``
      - FF
-     - ``crossing.latest_status[10]$_SDFFE_PP0P_/CLK``
-     - 40.1
+     - ``registers.iter_cap[2]$_SDFFE_PP0P_/CLK``
+     - 37.8
 
 A top whose tree reaches the block's clock pin one insertion delay before its
 own registers that talk to the block thus sees the block's edge at the same
@@ -390,49 +390,49 @@ clock domain.
      - Stream at ``scan_out``
    * - 0
      - ``core_clk``
-     - 1,302
+     - 1,304
      - 18.108
      - 20.076
      - as shifted in
    * - 1
      - ``core_clk``
-     - 1,302
+     - 1,304
      - 51.948
      - 53.964
      - as shifted in
    * - 2
      - ``core_clk``
-     - 1,302
+     - 1,303
      - 85.836
      - 87.804
-     - as shifted in
+     - inverted
    * - 3
      - ``core_clk``
-     - 1,302
+     - 1,304
      - 119.676
      - 121.692
      - as shifted in
    * - 4
      - ``core_clk``
-     - 1,302
+     - 1,304
      - 153.564
      - 155.532
      - as shifted in
    * - 5
      - ``core_clk``
-     - 1,302
+     - 1,303
      - 187.404
      - 189.420
-     - as shifted in
+     - inverted
    * - 6
      - ``core_clk``
-     - 1,302
+     - 1,304
      - 221.292
      - 223.260
      - as shifted in
    * - 7
      - ``core_clk``
-     - 1,301
+     - 1,303
      - 255.132
      - 257.148
      - inverted
@@ -443,7 +443,7 @@ clock domain.
      - 154.716
      - as shifted in
 
-The chains hold 10,505 flops in all. The figures come from the project's scan shift check
+The chains hold 10,519 flops in all. The figures come from the project's scan shift check
 on the routed netlist of that run ("Scripts", section "scan_shift/run.py"),
 which shifted a stream through all nine chains at 100 MHz and found every chain
 delivering it after its length. The kit's scan flop has only an
@@ -470,7 +470,7 @@ The sign-off's ``power`` check takes the activity of the bench's workload run
 (``test=workload``, twelve code words of 512 bits back to back at an iteration
 cap of 4) on the routed netlist with its parasitics, at TT and 0.7 V, with
 ``core_clk`` at 0.909 ns and ``apb_pclk`` at 5 ns. The run lasts 12.16 us and
-takes 1,201 nJ.
+takes 1,204 nJ.
 
 .. list-table:: Workload power in ``func`` at TT (release run)
    :header-rows: 1
@@ -481,20 +481,21 @@ takes 1,201 nJ.
    * - the twelve SRAM macros
      - 74.2
      - 75%
-   * - clock network
-     - 8.7
+   * - clock network (tree buffers and inverters, clock gates)
+     - 8.9
      - 9%
    * - registers
-     - 7.2
+     - 7.3
      - 7%
    * - combinational logic
-     - 8.5
+     - 8.7
      - 9%
    * - total
-     - 98.8
+     - 99.0
      - 100%
 
-Leakage is 1.80 mW of the total. The macros' figure is each macro's Liberty
+Leakage is 1.81 mW of the total. The split into parts sums the sign-off's
+per-instance power by cell. The macros' figure is each macro's Liberty
 power plus the specification's 3.0 mW for an active macro, 36 mW for the row.
 The fakeram Liberty is a typical-only view (0.7 V, 25 C), so the macros' 74.2
 mW, the total, the drop under "Supplies" that rests on them, and the timing of
@@ -505,31 +506,14 @@ glitch power is left out.
 State of the run
 ----------------
 
-The sign-off verdict of the release run is FAIL, and the block is not signed
-off. Its one miss is setup at SS in ``func`` on two paths inside the block.
-The ``routing``, ``drc``, ``lvs`` and ``electrical`` checks failed only
-because ``signoff/pending`` at the release commit still listed them as open.
-A second sign-off of the same database with those rows removed passed all
-four.
+The sign-off verdict of the release run is PASS, with 27 checks passed in
+both modes at SS, TT and FF. Setup is met by 64.8 ps at SS and hold by 7.3 ps
+at FF. The block is still not signed off in full, because one of the
+project's own checks fails (see below and ``signoff/pending``). Every port has
+a buffer at its pin (``electrical``, ``port_buffers``).
 
-.. list-table:: Open items of the sign-off (release run)
-   :header-rows: 1
-
-   * - Check
-     - Item
-     - Result
-   * - ``slack``
-     - ``setup/func/SS``
-     - -10.2 ps on 2 of 22,873 endpoints, worst from
-       ``core.right_side.side_odd$_SDFFE_PP0P_/QN`` to
-       ``core.right_side.unit[5].high_register[3]$_DFF_P_/D``
-
-Both paths start and end inside the block, so the top's timing at the pins is
-not affected. Every port has a buffer at its pin (``electrical``,
-``port_buffers``).
-
-The project's own checks ("Scripts") ran at the end of the same run, on its routed
-database.
+The project's own checks ("Scripts") ran at the end of the same run, on its
+routed database.
 
 .. list-table:: Own checks (release run)
    :header-rows: 1
@@ -541,16 +525,18 @@ database.
    * - four-state run
      - PASS
    * - clock insertion and skew
-     - FAIL, on ``core_clk`` at SS: insertion 317.7 ps and skew 50.0 ps pass,
-       slew over 45 ps on 28 clock net pins (worst 57.5 ps at
-       ``clkbuf_leaf_22_core_clk/A``)
+     - PASS, on ``core_clk`` at SS: insertion 315.6 ps, skew 58.6 ps, no
+       clock-net pin over 45 ps (worst 42.9 ps)
    * - clock wire by layer
-     - FAIL, 21 trunk nets of ``core_clk`` with wire below M6 outside pin
-       access, 36.8 um in all
+     - FAIL, 3 trunk nets of ``core_clk`` with wire below M6 outside pin
+       access, 4.0 um in all
    * - SLVT share
-     - PASS, 7.6% SLVT
+     - PASS, 9.3% SLVT
    * - utilization
-     - PASS, 47.99% at the floorplan against 48%
+     - PASS, 48.05% at sizing against 48%
+
+The trunk wire below M6 is part of the routed database that the sign-off
+extracted and timed, so its delay is in the figures above.
 
 Not checked at block level
 --------------------------
@@ -587,7 +573,7 @@ Views
 ``build/views``, from the routed database in the build folder. How they are
 made and checked is in "Scripts", section "views/ and check_views.py".
 ``views.json`` in the same folder names the source database and gives each
-file's checksum. The views of release 1.0 are those of the release run.
+file's checksum. The views of release 1.3 are those of the release run.
 
 .. list-table:: Views in ``build/views``
    :header-rows: 1

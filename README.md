@@ -135,7 +135,7 @@ The one miss stands in `signoff/pending` with its figure and cause, and the
   no track. With trunk cells clear of the pairs, those under M6 pairs are
   gone. After five extra iterations 95 of the 150 left lie in rows where
   three or four trunk nets run side by side, which the router clears by
-  detours, and 45 still under M7 pairs.
+  detours, and 41 upright ones still under M7 pairs.
 - The tree step's register split uses a `BUFx8` for the registers that a
   split leaf net keeps, and the ECO stage a `BUFx16f` (design review C18);
   the tree step was not changed, since the ECO stage repairs it on the
