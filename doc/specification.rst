@@ -679,28 +679,59 @@ The flow builds the tree in these steps, in this order:
 8. The scan chains are re-stitched by clock arrival, after every step that
    changes an arrival.
 9. After the tree step's timing repair, every cell with a pin on a trunk net
-   that stands within 1 um of an M6 or M7 strap pair moves clear of it by
-   1 um, onto the nearest whole row or site, and the ECO stage does the same
-   for its new buffers and for the cells of leaf nets that its split turns
-   into trunk nets. Trunk nets have only M6 across and M7 upright, so under
-   an M7 pair the trunk cannot come down onto the pin and the router runs on
-   M5 instead, and under an M6 pair on M4. In release 1.2 the two longest
-   trunk runs below M6 were such (5.4 um of M5 under the M7 ``VSS`` strap at
-   x = 49.888 um to the dummy load ``clkload524``, 2.4 um under the M7
-   ``VDD`` strap at x = 115.424 um to ``cts_clock_split_7``), and one of
-   1.1 um ran on M4 beside the M6 ``VSS`` strap at y = 58.416 um. The global
-   router reads these routing cells as edges without capacity for the trunk
-   nets, at a usage of about 200 against a capacity of 13 to 22. In release
-   1.2, of its congestion cells after five extra iterations, 211 of the 218
-   upright ones lay under M7 pairs and 214 of the 249 level ones under M6
-   pairs, and it took 13 extra iterations to clear them. An earlier version
-   moved only the cells under a crossing of both pairs, which cut the extra
-   iterations from 30 to 12 in the split pass. On release 1.2's tree-step
-   database, 837 trunk cells stood within 1 um of a pair and 316 on or over
-   one; after the move and legalization 2 stood over a pair and 25 within
-   0.5 um. In release 1.3 the global route took 10 extra iterations, none of
-   its congestion cells lay under an M6 pair, and the trunk wire below M6
-   fell from 11.8 to 4.0 um (release 1.3 record).
+   keeps its outline 2.08 um clear of every M6 and M7 strap pair, onto whole
+   rows and sites, and the ECO stage does the same for its new buffers and for
+   the cells of leaf nets that its split turns into trunk nets. Trunk nets have
+   only M6 across and M7 upright, and the clock wire report allows wire below
+   M6 only within 2 um of a pin. A pair inside that window takes the tracks
+   over it and within the trunk rule's double spacing of it. A wire that
+   crosses the pair lands on the first track beyond it, the pair's joint width
+   (0.672 um on M6, 1.28 um on M7) plus the double spacing and half a wire
+   width (0.080 um) past its near edge. From a pin d um from the near edge,
+   that landing lies inside the window only for d < 1.248 um on M6 (0.640 um
+   on M7), and then on a few tracks; from there to 2.08 um the pin has neither
+   a track beyond the pair inside the window nor the window's full width of
+   tracks on its own side. The clearance is the window plus the spacing and
+   half width, 2.08 um, so that every track of the window lies on the pin's
+   own side of the pair. In release 1.3, with a clearance of 1 um, the
+   register tree's root buffer ``clkbuf_0_core_clk_regs`` stood 1.18 um below
+   the M6 pair at y = 47.616 to 48.288 um. The M6 tracks between its pin and
+   the pair were held by signal wires at its column, and the M7 tracks of the
+   column by two other trunk nets, so its wire climbed 2.95 um of M5 across
+   the pair to the first free M6 track beyond it, at y = 49.424 um, 1 um
+   outside the window. The legalizer can return a moved cell toward a pair
+   where its new site is taken, so the cells that still break the clearance
+   after legalization take the nearest free run of sites that keeps it,
+   within 30 rows and 20 um. The tree step and the ECO stage print the count of
+   trunk pins that break the clearance. On release 1.3's tree-step database
+   (1 um clearance), 1,159 of the 2,375 trunk pins lay within 2.08 um of an
+   M6 pair and 481 of an M7 pair; after the move, legalization and seating, 6
+   pins of 3 cells did, for which no clear site lay within that reach.
+   Earlier versions moved the cells under a crossing of both pairs (split
+   pass), then 1 um clear of any pair (release 1.3): the global router reads
+   the routing cells under a pair as edges without capacity for the trunk
+   nets, at a usage of about 200 against 13 to 22, and in release 1.2 211 of
+   its 218 upright congestion cells lay under M7 pairs and 214 of its 249
+   level ones under M6 pairs (release 1.2 and 1.3 records).
+10. In the ECO stage, a trunk net that still has wire below M6 outside pin
+    access after its rerouting round, on a segment at least 1 um from its
+    pins, is routed again with a window closed to it below M6. The window is
+    the segment's box grown by 0.3 um, and every stretch of track on M2 to M5
+    across it becomes an obstruction, except where another net's wire or via,
+    a supply shape or a macro pin lies within the layer's spacing of it; the
+    obstructions go once the net is routed. In release 1.3 two such segments
+    remained, track changes through M5 and M4 in the middle of M6 runs, 4 to 6
+    um from any pin. At the one on
+    ``clknet_0_core.stop_unit.word[7].encoded_gate.gated_clk`` (x = 204.6 to
+    204.9 um, y = 21.84 to 22.22 um) the trunk net of ``word[3]`` took the next
+    M6 track ahead with its own M7 jog at x = 204.752 um, and the M7 tracks on
+    either side were held by the macro read-data wires
+    ``core.left_odd.macro[2].memory.read_data[6:9]``; at the one on
+    ``clknet_leaf_16_core_clk`` (x = 159.47 to 159.71 um, y = 55.06 to 55.26
+    um) ``clknet_0_core_clk`` took the M6 track ahead and the M7 tracks
+    beside it with two jogs of its own at x = 159.440 and 159.632 um. With
+    every other wire fixed, the first round routed both nets the same way
+    again.
 
 Insertion estimate
 ~~~~~~~~~~~~~~~~~~

@@ -281,23 +281,38 @@ proc ::balance_clock_trunk {} {
     }
 }
 
-# Trunk nets route on M6 and M7 only, with M6 across and M7 upright. Where a cell with a trunk
-# net's pin stands under an M7 strap pair, the trunk's M7 wire cannot come down onto the pin,
-# and the router takes M5 instead; under an M6 strap pair, M4 takes the place of M6. In release
-# 1.2 the longest trunk wire below M6 was 5.4 um of M5 at x = 50.17 um under the VSS strap at
-# 49.888 to 50.432 um (clknet_leaf_1_core_clk_regs, to the dummy load clkload524), and the next
-# 2.4 um at x = 115.74 um under the VDD strap (to cts_clock_split_7). The global router reads
-# these cells as edges without capacity for the trunk nets, at a usage of about 200 against 20:
-# of its congestion cells after five extra iterations, 211 of 218 upright ones lay under M7
-# pairs and 214 of 249 level ones under M6 pairs, and it sat 13 extra iterations on them. Each
-# such cell moves off the strap pairs by margin um, to be legalized by the next detailed
-# placement; the names of the moved cells are returned.
-proc ::clear_trunk_strap_columns {{margin 1.0}} {
-    set block [ord::get_db_block]
-    set units [$block getDbUnitsPerMicron]
-    set margin_dbu [expr {round($margin * $units)}]
+# Trunk nets route on M6 and M7 only, with M6 across and M7 upright, and the clock wire report
+# allows wire below M6 only within 2 um of a pin (::trunk_pin_access, as in
+# scripts/clock_layers.py). Where a strap pair lies inside
+# that window, it takes part of the window's tracks on its layer: the tracks over the pair, and
+# those within the trunk rule's spacing of it. A wire that crosses the pair lands on the first
+# track beyond it, at the pair's joint width (0.672 um on M6, 1.28 um on M7) plus the rule's
+# double spacing and half a wire width (0.080 um) past its near edge. From a pin d um from the
+# near edge that landing lies inside the window only for d < 2.0 - 0.672 - 0.080 = 1.248 um on
+# M6 (0.640 um on M7), and then on a few tracks only; from 1.248 to 2.08 um the pin has neither
+# a track beyond the pair in the window nor the window's full width of tracks on its own side.
+# In release 1.3 the register tree's root buffer stood 1.18 um below an M6 pair: the 18 M6
+# tracks between its pin and the pair were held by signal nets at its column, and the M7 column
+# by two other trunk nets, so its wire climbed 2.95 um of M5 across the pair to the first free
+# M6 track beyond it, 1.0 um outside the window. Each trunk pin is therefore kept at least the
+# window plus the spacing and half width, 2.08 um, from the near edge of every M6 and M7 strap
+# pair, which puts every track of the window on the pin's own side of the pair. The cell
+# outline is held to that clearance, since the pin lies inside it and a cell that moves to a
+# row of the other orientation is flipped. Each cell that breaks it moves to the nearer side of
+# the pair, onto a whole row or site, to be legalized by the next detailed placement; the names
+# of the moved cells are returned.
+set ::trunk_pin_access 2.0
 
-    # Strap boxes on M6 and M7
+proc ::trunk_pair_clearance {layer} {
+    set block [ord::get_db_block]
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    set window [expr {$::trunk_pin_access * [$block getDbUnitsPerMicron]}]
+    return [expr {round($window + 2 * [$tech_layer getSpacing] + [$tech_layer getWidth] / 2.0)}]
+}
+
+# Boxes of the M6 and M7 straps of both supplies, as a dict of layer to {x0 y0 x1 y1} lists
+proc ::strap_boxes {} {
+    set block [ord::get_db_block]
     set straps [dict create M6 {} M7 {}]
     foreach name {VDD VSS} {
         foreach swire [[$block findNet $name] getSWires] {
@@ -312,10 +327,24 @@ proc ::clear_trunk_strap_columns {{margin 1.0}} {
             }
         }
     }
+    return $straps
+}
 
-    # Cells on trunk nets: clock nets that reach no register or macro clock pin
+# Instances on trunk nets, as a dict of name to instance: clock nets that reach no register
+# or macro clock pin
+proc ::trunk_cells {} {
     set cells [dict create]
-    foreach net [$block getNets] {
+    foreach net [::trunk_nets] {
+        foreach iterm [$net getITerms] {
+            dict set cells [[$iterm getInst] getName] [$iterm getInst]
+        }
+    }
+    return $cells
+}
+
+proc ::trunk_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
             continue
         }
@@ -329,18 +358,24 @@ proc ::clear_trunk_strap_columns {{margin 1.0}} {
             }
         }
         if {!$leaf} {
-            foreach iterm [$net getITerms] {
-                dict set cells [[$iterm getInst] getName] [$iterm getInst]
-            }
+            lappend nets $net
         }
     }
+    return $nets
+}
+
+proc ::clear_trunk_strap_columns {} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set straps [::strap_boxes]
+    set clearance [dict create M6 [::trunk_pair_clearance M6] M7 [::trunk_pair_clearance M7]]
 
     set row [lindex [$block getRows] 0]
     lassign [$row getOrigin] row_x row_y
     set row_height [[$row getSite] getHeight]
     set site_width [[$row getSite] getWidth]
     set moved {}
-    dict for {name inst} $cells {
+    dict for {name inst} [::trunk_cells] {
         set box [$inst getBBox]
         lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
         lassign [$inst getLocation] x y
@@ -348,23 +383,25 @@ proc ::clear_trunk_strap_columns {{margin 1.0}} {
         set new_y $y
 
         # Off the M7 pair: its straps' joint x extent, to the nearer side and a whole site
-        lassign [::strap_span [dict get $straps M7] $x0 $y0 $x1 $y1 $margin_dbu 0] left right
+        set margin [dict get $clearance M7]
+        lassign [::strap_span [dict get $straps M7] $x0 $y0 $x1 $y1 $margin 0] left right
         if {$left ne ""} {
             if {($x0 + $x1) / 2 >= ($left + $right) / 2} {
-                set sites [expr {int(ceil(($right + $margin_dbu - $row_x) / double($site_width)))}]
+                set sites [expr {int(ceil(($right + $margin - $row_x) / double($site_width)))}]
             } else {
-                set sites [expr {int(floor(($left - $margin_dbu - ($x1 - $x0) - $row_x) / double($site_width)))}]
+                set sites [expr {int(floor(($left - $margin - ($x1 - $x0) - $row_x) / double($site_width)))}]
             }
             set new_x [expr {$row_x + $sites * $site_width}]
         }
 
         # Off the M6 pair in the same way, across its joint y extent, onto a whole row
-        lassign [::strap_span [dict get $straps M6] $x0 $y0 $x1 $y1 $margin_dbu 1] bottom top
+        set margin [dict get $clearance M6]
+        lassign [::strap_span [dict get $straps M6] $x0 $y0 $x1 $y1 $margin 1] bottom top
         if {$bottom ne ""} {
             if {($y0 + $y1) / 2 >= ($bottom + $top) / 2} {
-                set rows [expr {int(ceil(($top + $margin_dbu - $row_y) / double($row_height)))}]
+                set rows [expr {int(ceil(($top + $margin - $row_y) / double($row_height)))}]
             } else {
-                set rows [expr {int(floor(($bottom - $margin_dbu - ($y1 - $y0) - $row_y) / double($row_height)))}]
+                set rows [expr {int(floor(($bottom - $margin - ($y1 - $y0) - $row_y) / double($row_height)))}]
             }
             set new_y [expr {$row_y + $rows * $row_height}]
         }
@@ -379,6 +416,42 @@ proc ::clear_trunk_strap_columns {{margin 1.0}} {
     }
     utl::info FLW 946 "trunk strap pair: [llength $moved] cells moved"
     return $moved
+}
+
+# Trunk pins that break the clearance of ::clear_trunk_strap_columns, counted on the pin boxes
+# themselves: each pin closer than the clearance to an M6 pair across y, or to an M7 pair
+# across x, where the pair runs past the pin. Prints the count and the first few pins, and
+# returns the count.
+proc ::count_trunk_pins_near_pairs {} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set straps [::strap_boxes]
+    set breaking {}
+    set pins 0
+    foreach net [::trunk_nets] {
+        foreach iterm [$net getITerms] {
+            incr pins
+            set box [$iterm getBBox]
+            foreach {layer level} {M6 1 M7 0} {
+                set margin [::trunk_pair_clearance $layer]
+                lassign [::strap_span [dict get $straps $layer] [$box xMin] [$box yMin] \
+                    [$box xMax] [$box yMax] $margin $level] low high
+                if {$low ne ""} {
+                    lassign [expr {$level ? [list [$box yMin] [$box yMax]] : [list [$box xMin] [$box xMax]]}] from to
+                    set gap [expr {max(0, max($low - $to, $from - $high)) / double($units)}]
+                    lappend breaking [format "%s/%s %s %.2f um" [[$iterm getInst] getName] \
+                        [[$iterm getMTerm] getName] $layer $gap]
+                }
+            }
+        }
+    }
+    utl::info FLW 998 [format "trunk strap pair: %d of %d trunk pins within %.2f um (M6) or %.2f um (M7) of a pair" \
+        [llength $breaking] $pins [expr {[::trunk_pair_clearance M6] / double($units)}] \
+        [expr {[::trunk_pair_clearance M7] / double($units)}]]
+    foreach line [lrange $breaking 0 9] {
+        utl::info FLW 999 "trunk strap pair: $line"
+    }
+    return [llength $breaking]
 }
 
 # Joint extent, across the straps (x for upright straps, y for level ones), of the strap pair
@@ -409,4 +482,109 @@ proc ::strap_span {rects x0 y0 x1 y1 margin level} {
         }
     }
     return [list $low $high]
+}
+
+# The legalizer returns a moved cell to the nearest free site, which can lie back inside the
+# clearance where the cell's new site was taken. Each trunk cell that still breaks it after a
+# detailed placement goes to the nearest free run of sites, within 30 rows and 20 um, whose
+# outline keeps the clearance from every M6 and M7 pair, in that row's orientation, so that the
+# next detailed placement has nothing to move. Returns the names of the cells that moved.
+proc ::seat_trunk_cells_clear {} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set straps [::strap_boxes]
+    set m6 [::trunk_pair_clearance M6]
+    set m7 [::trunk_pair_clearance M7]
+    set rows [lsort -integer -index 1 [lmap row [$block getRows] {
+        list $row {*}[$row getOrigin] [[$row getBBox] xMax]
+    }]]
+    set site [[[lindex $rows 0 0] getSite] getWidth]
+    set height [[[lindex $rows 0 0] getSite] getHeight]
+    set first_y [lindex $rows 0 2]
+
+    # Occupied x intervals in each row, by row index
+    set taken [dict create]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        set low [expr {max(0, ([$box yMin] - $first_y) / $height)}]
+        set high [expr {([$box yMax] - $first_y - 1) / $height}]
+        for {set r $low} {$r <= $high} {incr r} {
+            dict lappend taken $r [list [$box xMin] [$box xMax] [$inst getName]]
+        }
+    }
+
+    set unseated 0
+    set seated {}
+    dict for {name inst} [::trunk_cells] {
+        set box [$inst getBBox]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        if {[lindex [::strap_span [dict get $straps M6] $x0 $y0 $x1 $y1 $m6 1] 0] eq ""
+            && [lindex [::strap_span [dict get $straps M7] $x0 $y0 $x1 $y1 $m7 0] 0] eq ""} {
+            continue
+        }
+        set width [expr {$x1 - $x0}]
+        set here [expr {($y0 - $first_y) / $height}]
+        set best ""
+        set best_cost 0
+        for {set step 0} {$step <= 60} {incr step} {
+            set r [expr {$here + ($step % 2 ? ($step + 1) / 2 : -$step / 2)}]
+            if {$r < 0 || $r >= [llength $rows]} {
+                continue
+            }
+            lassign [lindex $rows $r] row row_x row_y row_x_max
+            set dy [expr {abs($row_y - $y0)}]
+            if {$best ne "" && $dy >= $best_cost} {
+                continue
+            }
+            if {[lindex [::strap_span [dict get $straps M6] $x0 $row_y $x1 [expr {$row_y + $height}] $m6 1] 0] ne ""} {
+                continue
+            }
+            set others [lsearch -all -inline -not -index 2 [dict get $taken $r] $name]
+            for {set dx 0} {$dx <= 20 * $units} {incr dx $site} {
+                if {$best ne "" && $dy + $dx >= $best_cost} {
+                    break
+                }
+                foreach sign {1 -1} {
+                    set x [expr {$row_x + round(($x0 + $sign * $dx - $row_x) / double($site)) * $site}]
+                    if {$x < $row_x || $x + $width > $row_x_max} {
+                        continue
+                    }
+                    if {[lindex [::strap_span [dict get $straps M7] $x $row_y [expr {$x + $width}] \
+                            [expr {$row_y + $height}] $m7 0] 0] ne ""} {
+                        continue
+                    }
+                    set free 1
+                    foreach other $others {
+                        if {[lindex $other 0] < $x + $width && [lindex $other 1] > $x} {
+                            set free 0
+                            break
+                        }
+                    }
+                    if {$free} {
+                        set best [list $r $x $row]
+                        set best_cost [expr {$dy + abs($x - $x0)}]
+                        break
+                    }
+                }
+                if {$best ne "" && [lindex $best 0] == $r} {
+                    break
+                }
+            }
+        }
+        if {$best eq ""} {
+            incr unseated
+            utl::warn FLW 1000 "trunk strap pair: no clear site for $name"
+            continue
+        }
+        lassign $best r x row
+        set old_r $here
+        dict set taken $old_r [lsearch -all -inline -not -index 2 [dict get $taken $old_r] $name]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x [lindex $rows $r 2]
+        dict lappend taken $r [list $x [expr {$x + $width}] $name]
+        lappend seated $name
+    }
+    utl::info FLW 1001 "trunk strap pair: [llength $seated] trunk cells seated clear of the pairs,\
+        $unseated found no clear site"
+    return $seated
 }

@@ -69,9 +69,14 @@ report_tns -min -digits 1
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
 repair_timing_helper -max_buffer_percent 40
 
-# Trunk cells off the M7 strap pairs (flow/clock_trunk.tcl)
+# Trunk cells clear of the M6 and M7 strap pairs (flow/clock_trunk.tcl): moved, legalized, and
+# those that the legalizer put back seated on free sites clear of the pairs; the count of trunk
+# pins that still break the clearance is printed.
 ::clear_trunk_strap_columns
 detailed_placement
+::seat_trunk_cells_clear
+detailed_placement
+::count_trunk_pins_near_pairs
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -96,15 +96,19 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 986 "eco: [llength $ties] tie cells moved beside their loads"
 
-# Register clock pins over 42 ps at SS on the extracted route move onto buffers of their own
+# Register clock pins over 38 ps at SS on the extracted route move onto buffers of their own
 # (flow/clock_split.tcl), and the registers that their leaf net keeps onto a BUFx16f, the leaf
 # buffer's cell. The tree step judges them on the placement estimate, with M5's wire figures,
 # while the leaf nets route on M2 to M4: in the run of commit a69d593 clknet_leaf_5_core_clk_regs
 # read 31 ps at its registers there and 47 to 54 ps routed, on 195 um of guide, half of it on M2.
 # Sign-off holds register clock pins to 45 ps at TT, and the specification clock nets to 45 ps
-# at SS.
+# at SS. The limit leaves room for the full reroute below, which lays the leaf nets again: in
+# release 1.3 core.writer.quarter[1].word_register[7] read 40.2 ps at SS on the base route, under
+# the limit of 42 then used, and 42.9 ps after the reroute, where its leaf net's 55 um run moved
+# from M4 onto M2 (26.8 um of M4 and 28.1 of M2, against 47.3 and 7.6 in release 1.2). A limit
+# of 38 ps keeps 4 ps for that drift and the 3 ps margin to 45 ps that the clock nets keep.
 source $::env(PROJECT_ROOT)/flow/clock_split.tcl
-::split_slow_clock_pins 42 BUFx8_ASAP7_75t_SL eco_clock_split 30 10 BUFx16f_ASAP7_75t_SL
+::split_slow_clock_pins 38 BUFx8_ASAP7_75t_SL eco_clock_split 30 10 BUFx16f_ASAP7_75t_SL
 
 # Clock drivers stay as built. An earlier version upsized the driver of each clock net with a
 # pin over 42 ps at SS; on the tree pass's routed database that changed 12 drivers, left the
@@ -150,9 +154,9 @@ foreach domain {apb core} {
     }
 }
 
-# Cells of trunk nets off the M7 strap pairs, as at the tree step (flow/clock_trunk.tcl): the
-# split's buffers, and the cells of leaf nets that the split turned into trunk nets, such as
-# the tree's dummy loads. They legalize and route again as new cells.
+# Cells of trunk nets clear of the M6 and M7 strap pairs, as at the tree step
+# (flow/clock_trunk.tcl): the split's buffers, and the cells of leaf nets that the split turned
+# into trunk nets, such as the tree's dummy loads. They legalize and route again as new cells.
 source $::env(PROJECT_ROOT)/flow/clock_trunk.tcl
 foreach name [::clear_trunk_strap_columns] {
     dict unset masters $name
@@ -174,7 +178,17 @@ detailed_placement
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
+
+# Trunk cells that the legalizer left inside the clearance take free sites clear of the pairs
+# (flow/clock_trunk.tcl); those that move route again too.
+foreach name [::seat_trunk_cells_clear] {
+    set inst [$block findInst $name]
+    if {[lsearch -exact $changed $inst] < 0} {
+        lappend changed $inst
+    }
+}
 check_placement -verbose
+::count_trunk_pins_near_pairs
 utl::info FLW 961 "eco: [llength $changed] new or resized cells"
 
 # Wires of every net on a new or resized cell go, and the router redraws them. A net that
@@ -352,6 +366,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     utl::info FLW 997 "eco: round $round routes [dict size $low] trunk nets with wire below M6 again"
     eco_route $low $::env(REPORTS_DIR)/7_eco_drc_round_$round.rpt
+}
+
+# A second round for the nets whose track changes still step below M6 mid-run, with windows
+# closed to them below M6 (flow/trunk_windows.tcl), and the clock-layer check once more for
+# the log
+source $::env(PROJECT_ROOT)/flow/trunk_windows.tcl
+if {[::trunk_window_round 2 $::env(REPORTS_DIR)/7_eco_drc_round_2.rpt]} {
+    low_trunk_nets 3
 }
 
 filler_placement $::env(FILL_CELLS)

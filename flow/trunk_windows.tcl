@@ -1,0 +1,91 @@
+# The ECO stage's second rerouting round for trunk nets (flow/eco.tcl). After the first round,
+# which routes each trunk net with wire below M6 outside pin access again alone, a net can keep
+# a track change through M5 and M4 in the middle of an M6 run: in release 1.3 two did, where
+# another trunk net's wire took the M6 track ahead and the M7 tracks above the change were held
+# by that net's own jogs or by signal wires. flow/trunk_windows.py draws a window round each
+# such segment and lists every stretch of track on M2 to M5 across it that no other net's
+# wire, via, supply shape or pin comes within spacing of. Those stretches become obstructions,
+# the nets route again with every other wire fixed, and the obstructions go, so that the
+# window is closed below M6 to these nets alone and no other net's fixed wire is covered.
+# eco_route is flow/eco.tcl's. Returns the number of nets routed again.
+proc ::trunk_window_round {round drc_report} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set odb $::env(RESULTS_DIR)/7_eco_windows_$round.odb
+    set list $::env(REPORTS_DIR)/7_eco_windows_$round.txt
+    write_db $odb
+    set failed [catch {exec python3 $::env(PROJECT_ROOT)/flow/trunk_windows.py --odb $odb \
+        --out $list 2>@1} output]
+    file delete $odb
+    puts $output
+    if {$failed || ![regexp {trunk_windows: (\d+) windows on (\d+) nets, (\d+) obstructions} \
+            $output line windows count stretches]} {
+        if {![regexp {trunk_windows: no mid-run segments below M6} $output] || $failed} {
+            utl::error FLW 1002 "eco: the trunk window list failed in round $round"
+        }
+        return 0
+    }
+
+    set obstructions {}
+    set nets [dict create]
+    set handle [open $list]
+    while {[gets $handle line] >= 0} {
+        lassign [split $line " "] name layer x0 y0 x1 y1
+        set net [$block findNet $name]
+        set tech_layer [$tech findLayer $layer]
+        if {$net eq "NULL" || $tech_layer eq "NULL"} {
+            utl::error FLW 1003 "eco: unreadable trunk window line: $line"
+        }
+        lappend obstructions [odb::dbObstruction_create $block $tech_layer $x0 $y0 $x1 $y1]
+        dict set nets $name $net
+    }
+    close $handle
+    if {[llength $obstructions] != $stretches} {
+        utl::error FLW 1004 "eco: [llength $obstructions] trunk window obstructions read, $stretches listed"
+    }
+    dict for {name net} $nets {
+        if {[$net getWire] eq "NULL" || ![llength [$net getGuides]]} {
+            utl::error FLW 1005 "eco: $name is not a routed net with guides"
+        }
+        odb::dbWire_destroy [$net getWire]
+        ::lift_trunk_guides $net
+    }
+    utl::info FLW 1006 "eco: round $round routes [dict size $nets] trunk nets again through\
+        $windows windows closed below M6 by $stretches obstructions"
+    eco_route $nets $drc_report
+    foreach obstruction $obstructions {
+        odb::dbObstruction_destroy $obstruction
+    }
+
+    # A route that ends with violations against the windows is not kept: the nets route again
+    # without them, as in the first round.
+    set markers [::drc_markers $drc_report]
+    if {$markers} {
+        utl::warn FLW 1007 "eco: round $round ended with $markers violations, its nets route again without windows"
+        dict for {name net} $nets {
+            odb::dbWire_destroy [$net getWire]
+        }
+        eco_route $nets [file rootname $drc_report]_retry.rpt
+        set markers [::drc_markers [file rootname $drc_report]_retry.rpt]
+        if {$markers} {
+            utl::error FLW 1008 "eco: round $round without windows ended with $markers violations"
+        }
+    }
+    return [dict size $nets]
+}
+
+# Violations in a detailed-route report: an empty report has none, and a report with lines but
+# no violation in them cannot be read.
+proc ::drc_markers {report} {
+    if {![file exists $report]} {
+        utl::error FLW 1009 "eco: no detailed-route report $report"
+    }
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set count [regexp -all -line {^\s*violation type:} $text]
+    if {!$count && [string trim $text] ne ""} {
+        utl::error FLW 1010 "eco: unreadable detailed-route report $report"
+    }
+    return $count
+}
