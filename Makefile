@@ -116,6 +116,28 @@ own-checks:
 	done; \
 	exit $$status
 
+# Sign-off's drc on more of the die: the check runs the deck on a fifth of the 10 um windows,
+# drawn by its seed. drc-seeds runs it alone once a seed, each run in a folder of its own, and
+# drc-coverage counts the distinct windows over those runs and the full sign-off run
+# (scripts/drc_coverage.py, under $PYTHON_EXE, whose Python has the klayout module).
+# drc-coverage-case gives it a run whose report notes windows that its folder lacks, which it
+# must fail.
+DRC_SEEDS ?= 1 2 3 4 5
+DRC_CORES ?= 4
+.PHONY: drc-seeds drc-coverage drc-coverage-case
+drc-seeds:
+	for seed in $(DRC_SEEDS); do \
+		signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed -j $(DRC_CORES) --out build/signoff_drc_$$seed; \
+	done
+
+drc-coverage:
+	$${PYTHON_EXE:?PYTHON_EXE names the Python with the klayout module} scripts/drc_coverage.py \
+		build/signoff/polar_decoder $(foreach seed,$(DRC_SEEDS),build/signoff_drc_$(seed))
+
+drc-coverage-case:
+	! $${PYTHON_EXE:?PYTHON_EXE names the Python with the klayout module} scripts/drc_coverage.py \
+		tests/cases/drc_coverage_short
+
 # Hand-off views of the routed block for the modem top, in build/views:
 # GDS, abstract LEF, netlists, SPEF, constraints of both modes and timing models at SS, TT
 # and FF, then their check. Two threads, one OpenROAD session at a time.

@@ -212,7 +212,9 @@ are those of "Polar decoder specification" unless the interface document,
        Trimming the straps above the macro keep-out inside the channels is not
        done.
      - congestion over the channels at the next global route
-     - open
+     - run: release 1.3's global route left no congestion cell over the
+       macro row (y from 98.76 um) after five or ten extra iterations, and
+       ended with no overflow; the straps were not trimmed
    * - G2
      - By the specification's own formula, M6 and not M5 is now the largest
        strap term (about 2.2 mV at 2.6 uA/um2 against 0.9 mV).
@@ -237,7 +239,9 @@ are those of "Polar decoder specification" unless the interface document,
      - low
      - Cost stated in the specification.
      - M3 use at the next global route
-     - open
+     - run: in release 1.3 M3 kept 62% of its capacity after the strap and
+       via blockages and the 0.35 adjustment, and the global route used
+       37.9% of them, with no overflow
    * - C1
      - A split register's new buffer hangs on the trunk net that feeds its
        leaf buffer, at the register's centre. On the closure pass's placement
@@ -332,7 +336,9 @@ are those of "Polar decoder specification" unless the interface document,
        the last unit. The hold repair of the tree step and the global route
        mends such a hop with delay cells meanwhile.
      - hold in shift at FF of the next full run
-     - open
+     - run: release 1.3 met hold in shift at FF by +7.3 ps, with the hops
+       padded by hold cells; the re-stitch itself is unchanged, so the fix
+       stays open (README, "Open")
    * - C8
      - The port repeaters come from the tree step's own clock-net repair, not
        from the placement repair, as the code, the specification and the trial
@@ -363,8 +369,11 @@ are those of "Polar decoder specification" unless the interface document,
        between the box's edge and the group (commit ``e9e250f``).
      - tree-step trial on the release 1.0 placement (0 register pins over
        45 ps); split pass
-     - open: in the split pass the four half-way buffers' inputs read 60.9
-       to 203.5 ps routed, two of them on a detoured leaf net
+     - run: release 1.3's clock report read no clock-net pin over 45 ps at
+       SS on the routed, extracted database (worst 42.9 ps, at a register),
+       so the half-way buffers' inputs are under the limit. The split pass's
+       60.9 to 203.5 ps came before the ECO stage's register split and the
+       lifted guides of the nets that it turns into trunk nets
    * - C11
      - A copy half way to its half's centre lengthened the parent net.
        ``clknet_1_1_0_core_clk`` went from 21.5 to 22.2 ps at its loads to

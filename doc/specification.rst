@@ -718,8 +718,13 @@ The flow builds the tree in these steps, in this order:
     pins, is routed again with a window closed to it below M6. The window is
     the segment's box grown by 0.3 um, and every stretch of track on M2 to M5
     across it becomes an obstruction, except where another net's wire or via,
-    a supply shape or a macro pin lies within the layer's spacing of it; the
-    obstructions go once the net is routed. In release 1.3 two such segments
+    a supply shape or a macro pin lies within the layer's spacing of it
+    across the track, or within the spacing and a pitch along it. The trunk
+    nets whose M6 or M7 wire runs through the window route again with it, on
+    the guides that they had before the first round, lifted onto M6 and M7;
+    every other wire stays fixed. The round stops after six iterations of the
+    detailed router, the obstructions go, and a route that ends with
+    violations is not kept: the same nets then route again without windows. In release 1.3 two such segments
     remained, track changes through M5 and M4 in the middle of M6 runs, 4 to 6
     um from any pin. At the one on
     ``clknet_0_core.stop_unit.word[7].encoded_gate.gated_clk`` (x = 204.6 to

@@ -256,7 +256,9 @@ if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
 
 # The router takes every net with guides as a net to route, and the routed database keeps the
 # guides of all of them. eco_route routes the nets of a dict (name to net) whose wires went:
-# only they keep their guides, and the others' are kept aside for the retries below.
+# only they keep their guides, and the others' are kept aside for the retries below, and in
+# ::eco_guides for the trunk window round (flow/trunk_windows.tcl), each net's first saved set.
+set ::eco_guides [dict create]
 #
 # The router computes access points only for the pins of nets that it routes, yet it also needs
 # them on a net that keeps its wires when that net's pin lies in a routed region. Where a cell
@@ -275,7 +277,7 @@ proc reroute_net {net guides} {
         odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_min $y_min $x_max $y_max] $congested
     }
 }
-proc eco_route {nets drc_report} {
+proc eco_route {nets drc_report {end_iter 64}} {
     set block [ord::get_db_block]
     set saved_guides [dict create]
     foreach net [$block getNets] {
@@ -290,6 +292,9 @@ proc eco_route {nets drc_report} {
         }
         if {[llength $guides]} {
             dict set saved_guides [$net getName] $guides
+            if {![dict exists $::eco_guides [$net getName]]} {
+                dict set ::eco_guides [$net getName] $guides
+            }
         }
         $net clearGuides
     }
@@ -298,7 +303,7 @@ proc eco_route {nets drc_report} {
         incr attempt
         utl::redirectStringBegin
         set failed [catch {
-            detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+            detailed_route -output_drc $drc_report -droute_end_iter $end_iter -verbose 1
         } message]
         set output [utl::redirectStringEnd]
         puts $output

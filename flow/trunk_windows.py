@@ -13,8 +13,10 @@ For each segment below M6 that lies outside pin access and at least MIN_PIN_UM f
 pins, the segment's box grown by GROW_UM is a window. On each of M2 to M5, every routing track
 across the window becomes an obstruction, except where another net's wire or via, a supply
 shape, or a pin lies within the layer's spacing of it. The router then routes the net again
-with the window closed to it below M6, and no other net's fixed wire is covered. Each line of
-the output is: net layer x0 y0 x1 y1, in database units.
+with the window closed to it below M6, and no other net's fixed wire is covered. The trunk
+nets whose M6 or M7 wire runs through a window, such as the one that took the track ahead, route
+again beside it. The output lists "net NAME" for each net with a window, "beside NAME" for each
+of those trunk nets, and "obstruction NET LAYER X0 Y0 X1 Y1" in database units.
 """
 
 import argparse
@@ -128,12 +130,14 @@ def run(args):
             if other.getSigType() in ("POWER", "GROUND"):
                 for swire in other.getSWires():
                     for box in swire.getWires():
-                        if box.isVia():
-                            continue
-                        layer = box.getTechLayer().getName()
                         rect = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
-                        if layer in WINDOW_LAYERS and near(rect):
-                            held.append((other.getName(), layer, rect))
+                        if not near(rect):
+                            continue
+                        # A via stack of the grid is held on every window layer
+                        layers = WINDOW_LAYERS if box.isVia() else (box.getTechLayer().getName(),)
+                        for layer in layers:
+                            if layer in WINDOW_LAYERS:
+                                held.append((other.getName(), layer, rect))
                 continue
             if other.getWire() is not None:
                 for layer, *rect in wire_shapes(other.getWire(), WINDOW_LAYERS):
@@ -150,7 +154,25 @@ def run(args):
                     if layer.getName() in WINDOW_LAYERS and near(shape):
                         held.append((owner, layer.getName(), shape))
 
-    # Free stretches of each track across each window
+    # Trunk nets whose wire on M6 or M7 runs through a window: the one that took the track ahead
+    # of the run routes again beside it
+    blockers = set()
+    if windows:
+        for name, (net, _, leaf) in clock_layers.clock_nets(block).items():
+            if leaf or net.getWire() is None:
+                continue
+            for layer, x0, y0, x1, y1 in clock_layers.segments(net, False):
+                if layer in clock_layers.TRUNK_LAYERS and any(
+                        overlaps((min(x0, x1), min(y0, y1), max(x0, x1) + 1, max(y0, y1) + 1), window)
+                        for owner, _, window in windows if owner != name):
+                    blockers.add(name)
+                    break
+
+    # Free stretches of each track across each window. A stretch keeps a track's pitch more
+    # than the spacing from the ends of other shapes along its track, for the end-of-line
+    # rules, and a track is used where no other shape lies within the spacing across it. A
+    # version that also kept a pitch across left 1 obstruction on M4 and none on M5 on release
+    # 1.3's two windows, where the signal wires run at the minimum pitch.
     lines = []
     for name, net, window in windows:
         for layer_name in WINDOW_LAYERS:
@@ -160,7 +182,8 @@ def run(args):
                 give_up(f"no track grid on {layer_name}")
             width, spacing = layer.getWidth(), layer.getSpacing()
             horizontal = layer.getDirection() == "HORIZONTAL"
-            tracks = grid.getGridY() if horizontal else grid.getGridX()
+            tracks = sorted(set(grid.getGridY() if horizontal else grid.getGridX()))
+            pitch = min(b - a for a, b in zip(tracks, tracks[1:]))
             low, high = (window[1], window[3]) if horizontal else (window[0], window[2])
             start, end = (window[0], window[2]) if horizontal else (window[1], window[3])
             for track in tracks:
@@ -174,7 +197,7 @@ def run(args):
                     a0, a1 = (rect[1], rect[3]) if horizontal else (rect[0], rect[2])
                     if a0 < across[1] + spacing and a1 > across[0] - spacing:
                         b0, b1 = (rect[0], rect[2]) if horizontal else (rect[1], rect[3])
-                        blocked.append((b0 - spacing, b1 + spacing))
+                        blocked.append((b0 - spacing - pitch, b1 + spacing + pitch))
                 position = start
                 for b0, b1 in sorted(blocked) + [(end, end)]:
                     if b0 - position >= width:
@@ -187,12 +210,16 @@ def run(args):
                     if position >= end:
                         break
 
-    with open(args.out, "w") as handle:
-        for line in lines:
-            handle.write(" ".join(str(value) for value in line) + "\n")
     nets = sorted({name for name, *_ in windows})
+    with open(args.out, "w") as handle:
+        for name in nets:
+            handle.write(f"net {name}\n")
+        for name in sorted(blockers - set(nets)):
+            handle.write(f"beside {name}\n")
+        for line in lines:
+            handle.write("obstruction " + " ".join(str(value) for value in line) + "\n")
     print(f"trunk_windows: {len(windows)} windows on {len(nets)} nets, {len(lines)} obstructions, "
-          f"{len(held)} shapes of other nets held clear")
+          f"{len(blockers - set(nets))} trunk nets beside them, {len(held)} shapes of other nets held clear")
 
 
 def main():

@@ -4,11 +4,14 @@
 # another trunk net's wire took the M6 track ahead and the M7 tracks above the change were held
 # by that net's own jogs or by signal wires. flow/trunk_windows.py draws a window round each
 # such segment and lists every stretch of track on M2 to M5 across it that no other net's
-# wire, via, supply shape or pin comes within spacing of. Those stretches become obstructions,
-# the nets route again with every other wire fixed, and the obstructions go, so that the
-# window is closed below M6 to these nets alone and no other net's fixed wire is covered.
-# eco_route is flow/eco.tcl's. Returns the number of nets routed again.
-proc ::trunk_window_round {round drc_report} {
+# wire, via, supply shape or pin comes near, and the trunk nets whose M6 or M7 wire runs through
+# the window. The stretches become obstructions, and those nets route again, the trunk nets
+# beside them on the guides that they had before the first round, lifted onto M6 and M7, with
+# every other wire fixed; the obstructions then go. The round stops after END_ITER iterations
+# of the detailed router, and a route that ends with violations is not kept: the same nets
+# route again without the windows, as in the first round. eco_route and ::eco_guides are
+# flow/eco.tcl's. Returns the number of nets routed again.
+proc ::trunk_window_round {round drc_report {end_iter 6}} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
     set odb $::env(RESULTS_DIR)/7_eco_windows_$round.odb
@@ -18,9 +21,9 @@ proc ::trunk_window_round {round drc_report} {
         --out $list 2>@1} output]
     file delete $odb
     puts $output
-    if {$failed || ![regexp {trunk_windows: (\d+) windows on (\d+) nets, (\d+) obstructions} \
-            $output line windows count stretches]} {
-        if {![regexp {trunk_windows: no mid-run segments below M6} $output] || $failed} {
+    if {$failed || ![regexp {trunk_windows: (\d+) windows on (\d+) nets, (\d+) obstructions, (\d+) trunk nets beside} \
+            $output line windows count stretches beside]} {
+        if {$failed || ![regexp {trunk_windows: no mid-run segments below M6} $output]} {
             utl::error FLW 1002 "eco: the trunk window list failed in round $round"
         }
         return 0
@@ -28,37 +31,56 @@ proc ::trunk_window_round {round drc_report} {
 
     set obstructions {}
     set nets [dict create]
+    set restore {}
     set handle [open $list]
     while {[gets $handle line] >= 0} {
-        lassign [split $line " "] name layer x0 y0 x1 y1
-        set net [$block findNet $name]
-        set tech_layer [$tech findLayer $layer]
-        if {$net eq "NULL" || $tech_layer eq "NULL"} {
+        set fields [split $line " "]
+        set kind [lindex $fields 0]
+        set net [$block findNet [lindex $fields 1]]
+        if {$net eq "NULL"} {
             utl::error FLW 1003 "eco: unreadable trunk window line: $line"
         }
-        lappend obstructions [odb::dbObstruction_create $block $tech_layer $x0 $y0 $x1 $y1]
-        dict set nets $name $net
+        if {$kind eq "net"} {
+            dict set nets [lindex $fields 1] $net
+        } elseif {$kind eq "beside"} {
+            dict set nets [lindex $fields 1] $net
+            lappend restore [lindex $fields 1]
+        } elseif {$kind eq "obstruction" && [llength $fields] == 7} {
+            lassign $fields kind name layer x0 y0 x1 y1
+            set tech_layer [$tech findLayer $layer]
+            if {$tech_layer eq "NULL"} {
+                utl::error FLW 1003 "eco: unreadable trunk window line: $line"
+            }
+            lappend obstructions [odb::dbObstruction_create $block $tech_layer $x0 $y0 $x1 $y1]
+        } else {
+            utl::error FLW 1003 "eco: unreadable trunk window line: $line"
+        }
     }
     close $handle
-    if {[llength $obstructions] != $stretches} {
-        utl::error FLW 1004 "eco: [llength $obstructions] trunk window obstructions read, $stretches listed"
+    if {[llength $obstructions] != $stretches || [dict size $nets] != $count + $beside} {
+        utl::error FLW 1004 "eco: the trunk window list holds [llength $obstructions] obstructions and\
+            [dict size $nets] nets, its summary $stretches and [expr {$count + $beside}]"
     }
     dict for {name net} $nets {
-        if {[$net getWire] eq "NULL" || ![llength [$net getGuides]]} {
+        if {$name in $restore} {
+            if {![dict exists $::eco_guides $name]} {
+                utl::error FLW 1005 "eco: $name has no saved guides"
+            }
+            reroute_net $net [dict get $::eco_guides $name]
+        } elseif {[$net getWire] eq "NULL" || ![llength [$net getGuides]]} {
             utl::error FLW 1005 "eco: $name is not a routed net with guides"
+        } else {
+            odb::dbWire_destroy [$net getWire]
         }
-        odb::dbWire_destroy [$net getWire]
         ::lift_trunk_guides $net
     }
-    utl::info FLW 1006 "eco: round $round routes [dict size $nets] trunk nets again through\
-        $windows windows closed below M6 by $stretches obstructions"
-    eco_route $nets $drc_report
+    utl::info FLW 1006 "eco: round $round routes $count trunk nets again through $windows windows\
+        closed below M6 by $stretches obstructions, and $beside trunk nets beside them"
+    eco_route $nets $drc_report $end_iter
     foreach obstruction $obstructions {
         odb::dbObstruction_destroy $obstruction
     }
 
-    # A route that ends with violations against the windows is not kept: the nets route again
-    # without them, as in the first round.
     set markers [::drc_markers $drc_report]
     if {$markers} {
         utl::warn FLW 1007 "eco: round $round ended with $markers violations, its nets route again without windows"
