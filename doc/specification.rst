@@ -712,7 +712,15 @@ The flow builds the tree in these steps, in this order:
    the routing cells under a pair as edges without capacity for the trunk
    nets, at a usage of about 200 against 13 to 22, and in release 1.2 211 of
    its 218 upright congestion cells lay under M7 pairs and 214 of its 249
-   level ones under M6 pairs (release 1.2 and 1.3 records).
+   level ones under M6 pairs (release 1.2 and 1.3 records). In release 1.4
+   the tree step moved 1,214 cells and seated 404, and left 7 pins of 4 cells
+   in breach; the root buffer's climb was gone and the global route took 3
+   extra iterations. The seating moves each cell alone, and in the crowded
+   ``stop_unit`` gates it left the ``ICGx1`` gates of ``word[3]`` and
+   ``word[7]`` 33.8 and 26.1 um of wire from their first ``BUFx16f``, which
+   put 4 clock-net pins over 45 ps at SS, worst 73.5 ps (release 1.4 record,
+   section "Clock slew"). A seating that moves a gate with the buffers that it
+   drives is not yet written.
 10. In the ECO stage, a trunk net that still has wire below M6 outside pin
     access after its rerouting round, on a segment at least 1 um from its
     pins, is routed again with a window closed to it below M6. The window is
@@ -736,7 +744,10 @@ The flow builds the tree in these steps, in this order:
     um) ``clknet_0_core_clk`` took the M6 track ahead and the M7 tracks
     beside it with two jogs of its own at x = 159.440 and 159.632 um. With
     every other wire fixed, the first round routed both nets the same way
-    again.
+    again. In release 1.4 the first round left one net with mid-run steps,
+    which the windowed round cleared (22 and then 0 violations); one of the
+    two trunk nets routed beside it came out with a 0.19 um step of its own,
+    and no later round checks it (release 1.4 record).
 
 Insertion estimate
 ~~~~~~~~~~~~~~~~~~

@@ -221,3 +221,16 @@ standard-cell area without the macros. Figures marked "flow view" are the flow's
      - 0
      - 0 before and after the ECO stage; drc pass
      - 10,270
+   * - `release-1.4 <release-1.4.rst>`_
+     - 85d7221, clean checkout
+     - ``make signoff``: trunk cells 2.08 um clear of every strap pair, ECO
+       windowed rerouting round, ECO clock split at 38 ps, GDS, full sign-off
+       (``SIGNOFF PASS``, 27 checks), own checks (clock wire by layer fails
+       with 0.19 um on 1 net; clock report fails with 4 clock-net pins over
+       45 ps at SS), views; drc also on five seeds
+     - +68.7
+     - 0
+     - +11.2
+     - 0
+     - 0 before and after the ECO stage; drc pass on six draws
+     - 10,243
