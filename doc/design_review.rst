@@ -241,7 +241,7 @@ are those of "Polar decoder specification" unless the interface document,
      - M3 use at the next global route
      - run: in release 1.3 M3 kept 62% of its capacity after the strap and
        via blockages and the 0.35 adjustment, and the global route used
-       37.9% of them, with no overflow
+       37.9% of it, with no overflow
    * - C1
      - A split register's new buffer hangs on the trunk net that feeds its
        leaf buffer, at the register's centre. On the closure pass's placement

@@ -14,7 +14,7 @@ What is seen at the ports and in the registers is in "Polar decoder
 interface", and the design behind it in "Polar decoder specification".
 
 Every measured figure in these notes comes from one run, the ``make signoff``
-of a clean checkout of commit ``8dfc867`` for release 1.3, named below the
+of a clean checkout of commit ``85d7221`` for release 1.4, named below the
 release run. The pins and straps are read from its routed
 database, and the other figures from its sign-off report and the project's own checks in
 the same run.
@@ -188,15 +188,15 @@ the block against the block's pin plus this delay.
      - FF
      - Port registers, farthest from the mean at SS, TT, FF
    * - ``core_clk``
-     - 263.0
-     - 207.2
-     - 178.3
-     - 23.3, 17.2, 14.1
+     - 265.2
+     - 208.5
+     - 179.1
+     - 26.0, 19.4, 16.1
    * - ``apb_pclk``
-     - 58.7
-     - 45.1
-     - 37.8
-     - 1.0, 1.0, 1.1
+     - 60.1
+     - 46.0
+     - 38.4
+     - 1.9, 1.8, 1.9
 
 Each figure is the ``clock_arrival_CLOCK_func_CORNER_ns`` of the sign-off's
 ``clocks`` check. It is the mean, over every register clock pin that the clock
@@ -212,8 +212,8 @@ in ``shift`` are the same.
 
 The project's clock insertion and skew report on the same routed database ("Scripts",
 section "clock_report.tcl") gives the latest late arrival at SS, the figure to
-cover when the top's tree is built for the slowest register. It is 315.6 ps for
-``core_clk``, with 58.6 ps from the earliest to the latest register, and 66.6
+cover when the top's tree is built for the slowest register. It is 332.0 ps for
+``core_clk``, with 74.7 ps from the earliest to the latest register, and 68.9
 ps for ``apb_pclk``. The ``core_clk`` figures are within the specification's
 limits of 350 ps of insertion and 80 ps of skew (Polar decoder specification,
 section "Clock tree", subsection "Limits").
@@ -281,28 +281,28 @@ reference pin.
      - Mean arrival that it stands for (ps)
    * - ``core_clk``
      - SS
-     - ``core.stop_unit.word[7].decided[60]$_DFF_P_/CLK``
-     - 263.0
+     - ``core.writer.wide.first_low[88]$_DFF_P_/CLK``
+     - 265.2
    * - ``core_clk``
      - TT
-     - ``core.stop_unit.word[4].encoded_word[40]$_DFF_P_/CLK``
-     - 207.2
+     - ``core.array[8].unit.first_high_other[5]$_DFF_P_/CLK``
+     - 208.5
    * - ``core_clk``
      - FF
-     - ``core.array[10].unit.second_sum[0]$_DFF_P_/CLK``
-     - 178.3
+     - ``loader.entry_data_1[147]$_DFF_P_/CLK``
+     - 179.1
    * - ``apb_pclk``
      - SS
-     - ``registers.norm[1]$_SDFFE_PP1P_/CLK``
-     - 58.7
+     - ``registers.apb_prdata[18]$_SDFFE_PP0P_/CLK``
+     - 60.1
    * - ``apb_pclk``
      - TT
-     - ``registers.norm[0]$_SDFFE_PP0P_/CLK``
-     - 45.1
+     - ``crossing.config_holding[9]$_DFFE_PP_/CLK``
+     - 46.0
    * - ``apb_pclk``
      - FF
-     - ``registers.iter_cap[2]$_SDFFE_PP0P_/CLK``
-     - 37.8
+     - ``apb_reset_sync.reset$_DFF_P_/CLK``
+     - 38.4
 
 A top whose tree reaches the block's clock pin one insertion delay before its
 own registers that talk to the block thus sees the block's edge at the same
@@ -470,7 +470,7 @@ The sign-off's ``power`` check takes the activity of the bench's workload run
 (``test=workload``, twelve code words of 512 bits back to back at an iteration
 cap of 4) on the routed netlist with its parasitics, at TT and 0.7 V, with
 ``core_clk`` at 0.909 ns and ``apb_pclk`` at 5 ns. The run lasts 12.16 us and
-takes 1,204 nJ.
+takes 1,205 nJ.
 
 .. list-table:: Workload power in ``func`` at TT (release run)
    :header-rows: 1
@@ -482,20 +482,23 @@ takes 1,204 nJ.
      - 74.2
      - 75%
    * - clock network (tree buffers and inverters, clock gates)
-     - 8.9
+     - 9.3
      - 9%
    * - registers
      - 7.3
      - 7%
    * - combinational logic
-     - 8.7
-     - 9%
+     - 8.3
+     - 8%
    * - total
-     - 99.0
+     - 99.1
      - 100%
 
-Leakage is 1.81 mW of the total. The split into parts sums the sign-off's
-per-instance power by cell. The macros' figure is each macro's Liberty
+Leakage is 1.80 mW of the total. The parts are the sign-off's own power
+figures by group (``macro_power_mw``, ``clock_power_mw``,
+``sequential_power_mw``, ``combinational_power_mw``); release 1.3's notes
+summed its per-instance power by cell instead, which gave the clock network
+8.9 mW against that run's figure of 9.2 mW. The macros' figure is each macro's Liberty
 power plus the specification's 3.0 mW for an active macro, 36 mW for the row.
 The fakeram Liberty is a typical-only view (0.7 V, 25 C), so the macros' 74.2
 mW, the total, the drop under "Supplies" that rests on them, and the timing of
@@ -507,9 +510,11 @@ State of the run
 ----------------
 
 The sign-off verdict of the release run is PASS, with 27 checks passed in
-both modes at SS, TT and FF. Setup is met by 64.8 ps at SS and hold by 7.3 ps
-at FF. The block is still not signed off in full, because one of the
-project's own checks fails (see below and ``signoff/pending``). Every port has
+both modes at SS, TT and FF. Setup is met by 68.7 ps at SS and hold by 11.2 ps
+at FF. The block is still not signed off in full, because two of the
+project's own checks fail (see below and ``signoff/pending``). The same
+database passes under ``--release`` (``SIGNOFF PASS``, 28 checks), whose
+verdict does not cover the own checks (release 1.4 record). Every port has
 a buffer at its pin (``electrical``, ``port_buffers``).
 
 The project's own checks ("Scripts") ran at the end of the same run, on its
@@ -525,18 +530,24 @@ routed database.
    * - four-state run
      - PASS
    * - clock insertion and skew
-     - PASS, on ``core_clk`` at SS: insertion 315.6 ps, skew 58.6 ps, no
-       clock-net pin over 45 ps (worst 42.9 ps)
+     - FAIL, on ``core_clk`` at SS: insertion 332.0 ps and skew 74.7 ps
+       within 350 and 80 ps, but 4 clock-net pins over 45 ps, worst 73.5 ps
+       at ``clkbuf_0_core.stop_unit.word[3].u_gate.gated_clk/A``, where the
+       strap-pair clearance left two clock gates 26 and 34 um of wire from
+       their first buffers
    * - clock wire by layer
-     - FAIL, 3 trunk nets of ``core_clk`` with wire below M6 outside pin
-       access, 4.0 um in all
+     - FAIL, 1 trunk net of ``core_clk`` with wire below M6 outside pin
+       access, 0.19 um
    * - SLVT share
      - PASS, 9.3% SLVT
    * - utilization
      - PASS, 48.05% at sizing against 48%
 
-The trunk wire below M6 is part of the routed database that the sign-off
-extracted and timed, so its delay is in the figures above.
+The trunk wire below M6 and the two long gate-to-buffer nets are part of the
+routed database that the sign-off extracted and timed, so their delay is in
+the figures above. The slow edges that they give are inside the block's tree,
+ahead of the registers; the sign-off's own limit on register clock pins, 45
+ps at TT, is met with 40.9 ps.
 
 Not checked at block level
 --------------------------
@@ -573,7 +584,7 @@ Views
 ``build/views``, from the routed database in the build folder. How they are
 made and checked is in "Scripts", section "views/ and check_views.py".
 ``views.json`` in the same folder names the source database and gives each
-file's checksum. The views of release 1.3 are those of the release run.
+file's checksum. The views of release 1.4 are those of the release run.
 
 .. list-table:: Views in ``build/views``
    :header-rows: 1

@@ -6,54 +6,57 @@
 32 butterfly units and twelve `fakeram_256x128` message banks, and is built
 flat on ASAP7 at 1.1 GHz with OpenROAD-flow-scripts.
 
-![Routed design of release 1.3, macro row in the north](runs/release-1.3.png)
+![Routed design of release 1.4, macro row in the north](runs/release-1.4.png)
 
-Release 1.3 is commit `8dfc867`. Its run is `make signoff
+Release 1.4 is commit `85d7221`. Its run is `make signoff
 SIGNOFF_FLAGS=--record` from a clean checkout of that commit, with `build/`
-empty, at eight threads ([release 1.3 record](runs/release-1.3.rst)):
+empty, at eight threads ([release 1.4 record](runs/release-1.4.rst)):
 synthesis to GDS, the ECO stage on the routed database, the sign-off in both
 modes at SS, TT and FF, the own checks and the views. It ended `SIGNOFF PASS
-polar_decoder: 27 passed`, with setup met by +64.8 ps at SS and hold by
-+7.3 ps at FF. It took 2 hours 22 minutes to the sign-off verdict and 2 hours
-40 minutes in all on this machine, with four-thread trials beside it for its
-first 37 minutes. At that commit `make layout` rebuilds the database, `make
+polar_decoder: 27 passed`, with setup met by +68.7 ps at SS and hold by
++11.2 ps at FF. It took about 3 hours 3 minutes to the sign-off verdict and 3 hours
+24 minutes in all on this machine, with four-thread jobs beside it for most
+of that time. At that commit `make layout` rebuilds the database, `make
 views` the views and `make signoff SIGNOFF_FLAGS=--record` the whole run;
 later commits change run records and documents only.
 
-The design is not signed off in full. Of the own checks, scan shift, the
-four-state run, the clock report (315.6 ps insertion, 58.6 ps skew, worst
-clock-net slew 42.9 ps at SS), the SLVT share and the utilization pass. The
-clock wire by layer fails, with 4.0 um of trunk wire below M6 outside the
-2 um pin-access window on 3 of 589 trunk nets. It stands in `signoff/pending`
-with its cause, after seven runs with different fixes (see Open). The RTL is
-frozen (specification, "RTL freeze"): P = 32, core 270.918 x 180.630 um, die
+The block is not accepted in full. Two of the own checks fail, and both stand
+in `signoff/pending` with their causes (see Open). The clock wire by layer
+misses by 0.19 um of trunk wire below M6 on 1 of 591 trunk nets, the best of
+eight runs (4.0 um on 3 nets in release 1.3). The clock report, which passed
+in release 1.3, misses its clock-net slew limit at SS on 4 pins (worst
+73.5 ps against 45), where the new strap-pair clearance left two clock gates
+26 and 34 um from their first buffers; its insertion (332.0 ps) and skew
+(74.7 ps) pass. Scan shift, the four-state run, the SLVT share, the
+utilization and the views' check pass. The same database passes `signoff run --release` (`SIGNOFF PASS`, 28 checks), which does not run the own checks. The RTL is frozen
+(specification, "RTL freeze"): P = 32, core 270.918 x 180.630 um, die
 275.238 x 184.950 um.
 
 ## Targets and results
 
-Figures from the release 1.3 run (commit `8dfc867`).
+Figures from the release 1.4 run (commit `85d7221`).
 
-| Target | Limit | Release 1.3 |
+| Target | Limit | Release 1.4 |
 |---|---|---|
-| Core clock at SS, 0.63 V, 100 C, with OCV, aging and uncertainty | 909 ps | setup +64.8 ps (func, SS); +183.1 ps at TT, +237.9 ps at FF; shift +737.6 ps at SS |
-| Hold | 0 ps | +7.3 ps at FF, +15.9 ps at TT, +31.7 ps at SS, in both modes |
+| Core clock at SS, 0.63 V, 100 C, with OCV, aging and uncertainty | 909 ps | setup +68.7 ps (func, SS); +176.6 ps at TT, +227.4 ps at FF; shift +736.5 ps at SS |
+| Hold | 0 ps | +11.2 ps at FF, +18.2 ps at TT, +31.0 ps at SS, in both modes |
 | Iteration time, N = 512, P = 32 | 324 cycles | 269 cycles (`bench_iteration_cycles`) |
-| Size, buffers and ties aside | about 50,000 (check: 150,000) | 43,593 logic cells, 46,561 after synthesis, 68,847 placed after the flow |
-| Starting utilization, synthesized cells and macros over the core | 48% | 48.05% (`make utilization`); 49.72% at the floorplan with the scan flops, 55.43% routed |
+| Size, buffers and ties aside | about 50,000 (check: 150,000) | 43,593 logic cells, 46,561 after synthesis, 68,608 placed after the flow |
+| Starting utilization, synthesized cells and macros over the core | 48% | 48.05% (`make utilization`); 49.72% at the floorplan with the scan flops, 55.37% routed |
 | Outline | 3:2, long side east-west; die 50,905 to 50,906 um2 | core 270.918 x 180.630 um (48,935.9 um2), die 275.238 x 184.950 um (50,905.3 um2) |
-| Global-route overflow | none | 0, after 10 extra iterations, 876,811 um |
+| Global-route overflow | none | 0, after 3 extra iterations, 871,018 um |
 | Detailed-route violations | none | 0 (before and after the ECO stage) |
-| LVS, DRC | sign-off checks | pass (drc on its default sample of 107 of 532 windows) |
+| LVS, DRC | sign-off checks | pass; drc passed on 249 of the 532 windows of 10 um over the default draw and five seeds (`make drc-coverage`); the other 283 were not checked |
 | Scan shift through every chain | 9 chains, pattern after exactly each length | 8 chains of 1,303 or 1,304 flops on `core_clk` and 90 on `apb_pclk`, 10,519 flops, 0 wrong bits (`make scan-shift`) |
 | Crossings, structure, equivalence, RTL comparison, gate-level bench | sign-off checks | pass |
-| SLVT share | 35% of cells | 9.2% (`make vt-share`) |
-| Clock insertion and skew at SS with aging | 350 ps, 80 ps | 315.6 ps, 58.6 ps, extracted (`make clock-report`) |
-| Clock slew | 45 ps on clock nets at SS, at register clock pins at TT | SS clock nets: 0 of 12,903 pins over, worst 42.9 ps (`make clock-report`); TT register pins: 39.0 ps (sign-off `clocks`) |
-| Port skew of `core_clk` | 45.45 ps | 23.3 ps at SS |
-| Clock trunks on M6 and M7 only | no trunk below M6 outside pin access | 4.0 um on 3 trunk nets, against 8,159.6 um on M6 and M7 (`make clock-layers`; missed, in `signoff/pending`) |
-| Maximum transition | 90 ps | 0 pins over at every corner, worst 85.6 ps at SS |
-| Static IR drop | 2% per rail | 1.23% VDD, 1.22% VSS |
-| Power of the workload at TT | none set | 99.0 mW, 74.2 mW of it in the macros (estimate: typical-only SRAM model) |
+| SLVT share | 35% of cells | 9.3% (`make vt-share`) |
+| Clock insertion and skew at SS with aging | 350 ps, 80 ps | 332.0 ps, 74.7 ps, extracted (`make clock-report`) |
+| Clock slew | 45 ps on clock nets at SS, at register clock pins at TT | SS clock nets: 4 of 12,909 pins over, worst 73.5 ps (`make clock-report`; missed, in `signoff/pending`); TT register pins: 40.9 ps (sign-off `clocks`) |
+| Port skew of `core_clk` | 45.45 ps | 26.0 ps at SS |
+| Clock trunks on M6 and M7 only | no trunk below M6 outside pin access | 0.19 um on 1 trunk net, against 9,127.5 um on M6 and M7 (`make clock-layers`; missed, in `signoff/pending`) |
+| Maximum transition | 90 ps | 0 pins over at every corner, worst 86.5 ps at SS |
+| Static IR drop | 2% per rail | 1.43% VDD, 1.18% VSS |
+| Power of the workload at TT | none set | 99.1 mW, 74.2 mW of it in the macros (estimate: typical-only SRAM model) |
 | Bench coverage | 90% lines and branches | 100% lines, 99.65% branches |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 control |
 | Views and their check | abstract and models within 2% of the block's timing | built from the ECO database; check passed |
@@ -92,6 +95,8 @@ that takes was not measured.
 | `make views` | hand-off views of the routed block under `build/views`: GDS, abstract LEF, netlists, SPEF, SDC per mode, timing models at SS, TT and FF (one session a corner), then `make check-views` |
 | `make check-views` | reads the abstract and the models into OpenROAD as a macro and compares port arcs with the block's own timing (2%); `make check-views-case` must fail on a skewed arc |
 | `make clock-layers` | clock wire by layer, trunk apart from leaf, under `build/` |
+| `make drc-seeds` | sign-off's drc alone once for each seed of `DRC_SEEDS` (1 to 5), each in `build/signoff_drc_N`, on the routed GDS |
+| `make drc-coverage` | distinct 10 um windows that those runs and the sign-off run checked (`scripts/drc_coverage.py`, under `$PYTHON_EXE`); `make drc-coverage-case` must fail on a run whose windows are missing |
 | `make own-checks` | the project's own checks: scan shift, four-state run, clock report, clock layers, SLVT share, utilization (see `scripts/README.rst`) |
 
 `build/` may be a link to a cache folder. Every stage is keyed on the content
@@ -117,34 +122,46 @@ is ASAP7 as installed with the flow.
 
 ## Open
 
-The one miss stands in `signoff/pending` with its figure and cause, and the
-[release 1.3 record](runs/release-1.3.rst) gives it in full.
+Two misses stand in `signoff/pending` with their figures and causes, and the
+[release 1.4 record](runs/release-1.4.rst) gives them in full.
 
-- Clock trunks: 4.0 um of trunk wire below M6 outside the 2 um pin-access
-  window on 3 of 589 trunk nets (11.8 um in release 1.2, 36.8 um in release
-  1.0, and 39.0 to 49.8 um in the four runs between). Mirrored M6/M7 guides
-  at global route, lifted trunk guides for the nets that the ECO split turns
-  into trunk nets, one rerouting round of the offending nets in the ECO
-  stage, and trunk cells 1 um clear of every M6 and M7 strap pair brought it
-  there. What is left is 2.95 um of M5 from the register tree's root buffer,
-  which stands 1.2 um below an M6 strap pair, and two jogs of 0.46 and
-  0.62 um through M4 and M5 in the middle of M6 runs. The detailed router
-  takes such jogs off its guides, and temporary M4/M5 obstructions along the
-  nets' guides did not converge in a trial.
-- Global route: 10 extra iterations (13 in release 1.2). The routing cells at
-  a usage of about 200 lay under M6 and M7 strap pairs, where trunk nets find
-  no track. With trunk cells clear of the pairs, those under M6 pairs are
-  gone. After five extra iterations 95 of the 150 left lie in rows where
-  three or four trunk nets run side by side, which the router clears by
-  detours, and 41 upright ones still under M7 pairs.
+- Clock trunks: 0.19 um of trunk wire below M6 outside the 2 um pin-access
+  window on 1 of 591 trunk nets, the best of eight runs (4.0 um in release
+  1.3, 11.8 um in release 1.2, 36.8 um in release 1.0). Trunk cells 2.08 um
+  clear of every strap pair (the window plus the trunk rule's spacing, derived
+  in the specification, "Clock tree", step 9) took away the root buffer's
+  climb, and the ECO stage's windowed rerouting round (step 10) mended the one
+  net with a mid-run step that its first round left. The step that is left,
+  0.19 um of M5 6 um from any pin, is on a trunk net that the windowed round
+  routed again beside that net, and no round checks the nets that a round
+  changes.
+- Clock-net slew at SS: 4 pins over 45 ps, worst 73.5 ps, where release 1.3
+  had none over (worst 42.9 ps). Seating each trunk cell alone on the nearest
+  site clear of the pairs left the `stop_unit` clock gates of `word[3]` and
+  `word[7]` 34 and 26 um of wire from their first buffers, in a corner
+  crowded between two M6 and two M7 pairs. Moving a gate with the buffers
+  that it drives is the fix; it was not made. The clock report's insertion
+  and skew pass, and the sign-off's limit on register clock pins at TT is met
+  (40.9 ps).
+- Hold cells: the routed database holds 8,846 cells named `hold*`, 884.7 um2,
+  8.6% of the cell area (8,849 in release 1.3). The
+  [hold-buffers record](runs/hold-buffers.rst) finds four fifths of them on
+  scan hops inside one clock leaf, padded because the tree step's hold repair
+  aims at a 20 ps margin on placement parasitics where the routed hop has 15
+  to 40 ps. Its fix, a smaller margin at the tree step with the last misses
+  mended by the ECO stage on extracted parasitics, was not made.
+- Global route: 3 extra iterations (10 in release 1.3, 13 in release 1.2).
+  The congestion reports of this run were not sorted against the straps.
 - The tree step's register split uses a `BUFx8` for the registers that a
   split leaf net keeps, and the ECO stage a `BUFx16f` (design review C18);
   the tree step was not changed, since the ECO stage repairs it on the
   extracted route.
 - Scan re-stitch: the hop into each chain's fixed last flop can come from the
   earliest clock leaf (design review C7); the hold repair pads it.
-- Sign-off's drc ran on its default sample of 107 of the die's 532 windows.
-  The release run did not use `--release`.
+- Sign-off's drc: on release 1.4's GDS it passed on the default draw and on seeds 1 to 5,
+  249 distinct windows of 532 (46.8%). The other 283, mostly the sparser
+  ones, were not checked; the draw favours dense windows, so more seeds add
+  fewer new ones (15 with the fifth).
 - Two mutants survive the bench: both are clock-gate faults inside the design
   that no port shows, and the bench may not reach inside the design
   (specification, section "Verification").
