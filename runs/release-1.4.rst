@@ -259,9 +259,10 @@ routed database: the ``ICGx1`` gate ``core.stop_unit.word[3].u_gate.gate``
 stands at (248.89, 21.87) um and its first ``BUFx16f`` at (226.85, 32.67) um,
 33.8 um of wire apart (2.1 um in release 1.3), and ``word[7]``'s gate and
 buffer 26.1 um apart (0.1 um). The ``stop_unit`` gates lie between the M7
-pairs at x = 220.8 and 242.4 um and the M6 pairs at y = 24.0 and 34.8 um,
-whose 2.08 um clearances leave bands of about 5.9 um by 17 um, crowded with
-the 16 gates and their buffers. The seating step moves each cell alone to
+pairs near x = 221 and 243 um and the M6 pairs near y = 24 and 35 um (from
+the grid's offsets and pitches), whose 2.08 um clearances leave free bands
+of about 6 um by 17 um there, crowded with the unit's 16 clock gates and
+their buffers. The seating step moves each cell alone to
 the nearest free clear site, so a gate and its buffer can go opposite ways.
 The other two pins over 45 ps were not identified. The clock skew rose to
 74.7 ps, within 80. This is a miss of the specification's clock-net limit at

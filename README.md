@@ -71,8 +71,10 @@ It installs what it needs, runs the reference-model tests, the four-state
 Icarus run, `signoff run signoff/polar_decoder.toml --only
 lock,design,bench,coverage,mutants`, the flow
 through global placement, the floorplan and scan check, and `signoff run
---early` on the placed database in both modes. It took 16 minutes (954 s)
-on 15 cores from a clean clone of commit `01ee97e`, with an empty `HOME`. The
+--early` on the placed database in both modes. It took 20 minutes (1,200 s)
+on 15 cores from a clean clone of commit `7ef12ed`, with an empty `HOME`,
+while seeded drc runs and a `--release` sign-off ran beside it (16 minutes,
+954 s, for commit `01ee97e` on an idle machine). The
 flow sets the time, which in a run of commit `e3d545c` (18 minutes) went to
 synthesis 1.4 minutes, floorplan and power grid 1.1, global placement 6.9, placement
 repair 2.5, detailed placement 2.2, then the placed report, the floorplan check
