@@ -719,8 +719,38 @@ The flow builds the tree in these steps, in this order:
    ``stop_unit`` gates it left the ``ICGx1`` gates of ``word[3]`` and
    ``word[7]`` 33.8 and 26.1 um of wire from their first ``BUFx16f``, which
    put 4 clock-net pins over 45 ps at SS, worst 73.5 ps (release 1.4 record,
-   section "Clock slew"). A seating that moves a gate with the buffers that it
-   drives is not yet written.
+   section "Clock slew"). Both the move off a pair and the seating therefore
+   keep each moved cell within reach of its clock nets: on every clock net of
+   the cell, the worst driver-to-load distance (Manhattan, between pin
+   centres) may not grow past the larger of its value before the move and the
+   reach of the net's driver, 8 um behind a clock gate and 45 um behind a
+   buffer. The ``ICGx1`` gate is the weakest trunk driver, and drives one
+   ``BUFx16f``: release 1.4's four pins over 45 ps were such inputs at 19.1,
+   19.4, 25.9 and 33.7 um from their gates, at 53.8, 53.4, 65.7 and 73.5 ps
+   on the routed SS extraction, about 27.6 ps plus 1.36 ps a um, which reaches
+   42 ps at 10.6 um; the reach keeps a quarter of that for the route's
+   detours. A ``BUFx16f``'s output slew rises about 0.74 ps a fF, and clock
+   wire adds about 0.13 fF a um, so about 0.09 ps a um at the driver and
+   about twice that at the far pin; the fullest leaf net read 29.8 ps at its
+   far pin, 12 ps short of 42 ps, which that reaches at about 60 um, and the
+   reach keeps a quarter of it. The move off a pair takes the other side of
+   the pair where the nearer side breaks the reach. The seating takes the
+   nearest free clear site within reach; failing that, a gate and the one
+   buffer that it drives try the nearest pair of free sites within the
+   gate's reach of each other; failing that, the cell takes the nearest clear
+   site within reach that holds only cells that the legalizer may push aside
+   (not trunk cells, macros or fixed cells), and the legalizer then pushes
+   them aside with every trunk cell held in place. A cell with none of these
+   stays where it is and is counted as breaking the clearance. Both steps
+   print the worst distance on the nets of the cells that they moved, before
+   and after, and the largest growth on one net. In the ECO stage every cell
+   that the seating moves, trunk cell or pushed aside, routes again. On
+   release 1.4's placement, with the tree step repeated under this rule
+   (release 1.5 record, section "Trials"), the move off a pair kept 5 cells in place for their
+   reach, the seating placed 410 cells, 11 of them over cells pushed aside
+   (largest push 1.3 um), and no trunk pin of 2,375 was left within the
+   clearance; the ``stop_unit`` gates stood 1.4 to 7.2 um of distance from
+   their ``BUFx16f``.
 10. In the ECO stage, a trunk net that still has wire below M6 outside pin
     access after its rerouting round, on a segment at least 1 um from its
     pins, is routed again with a window closed to it below M6. The window is
@@ -747,7 +777,13 @@ The flow builds the tree in these steps, in this order:
     again. In release 1.4 the first round left one net with mid-run steps,
     which the windowed round cleared (22 and then 0 violations); one of the
     two trunk nets routed beside it came out with a 0.19 um step of its own,
-    and no later round checks it (release 1.4 record).
+    and no later round checked it (release 1.4 record). The clock wire report
+    now runs on the whole die after each windowed round, and prints each
+    failing net with whether the round routed it; the windowed round repeats
+    while the report fails and a round finds a mid-run segment, two rounds
+    at most, since each costs a detailed-route pass over the die of about 15
+    minutes at eight threads, and twice that where it ends with violations
+    and routes again without windows.
 
 Insertion estimate
 ~~~~~~~~~~~~~~~~~~

@@ -214,7 +214,7 @@ $(KEYS)/eco.key: $(RESULTS)/6_final.gds FORCE
 	@cd $(ROOT) && $(KEY) $@ $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/6_1_fill.sdc \
 		$(BACKEND_CONFIG) \
 		constraints/shift.sdc flow/eco.tcl flow/clock_split.tcl flow/clock_trunk.tcl flow/trunk_lift.tcl flow/detail_route_prepare.tcl flow/final_prepare.tcl \
-		flow/trunk_windows.tcl flow/trunk_windows.py scripts/clock_layers.py \
+		flow/eco_route.tcl flow/trunk_windows.tcl flow/trunk_windows.py scripts/clock_layers.py \
 		flow/stage_report.tcl --
 
 $(ECO_RESULTS)/6_final.gds: $(KEYS)/eco.key

@@ -375,47 +375,74 @@ proc ::clear_trunk_strap_columns {} {
     set row_height [[$row getSite] getHeight]
     set site_width [[$row getSite] getWidth]
     set moved {}
-    dict for {name inst} [::trunk_cells] {
+    set held 0
+    set cells [::trunk_cells]
+    set before [::clock_reach_by_net [dict keys $cells]]
+    dict for {name inst} $cells {
         set box [$inst getBBox]
         lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
         lassign [$inst getLocation] x y
-        set new_x $x
-        set new_y $y
 
-        # Off the M7 pair: its straps' joint x extent, to the nearer side and a whole site
+        # Off the M7 pair: its straps' joint x extent, to either side on a whole site, the nearer
+        # side first
+        set xs [list $x]
         set margin [dict get $clearance M7]
         lassign [::strap_span [dict get $straps M7] $x0 $y0 $x1 $y1 $margin 0] left right
         if {$left ne ""} {
-            if {($x0 + $x1) / 2 >= ($left + $right) / 2} {
-                set sites [expr {int(ceil(($right + $margin - $row_x) / double($site_width)))}]
-            } else {
-                set sites [expr {int(floor(($left - $margin - ($x1 - $x0) - $row_x) / double($site_width)))}]
-            }
-            set new_x [expr {$row_x + $sites * $site_width}]
+            set sites_right [expr {int(ceil(($right + $margin - $row_x) / double($site_width)))}]
+            set sites_left [expr {int(floor(($left - $margin - ($x1 - $x0) - $row_x) / double($site_width)))}]
+            set xs [lsort -integer -command [list ::nearer $x] [list \
+                [expr {$row_x + $sites_right * $site_width}] [expr {$row_x + $sites_left * $site_width}]]]
         }
 
         # Off the M6 pair in the same way, across its joint y extent, onto a whole row
+        set ys [list $y]
         set margin [dict get $clearance M6]
         lassign [::strap_span [dict get $straps M6] $x0 $y0 $x1 $y1 $margin 1] bottom top
         if {$bottom ne ""} {
-            if {($y0 + $y1) / 2 >= ($bottom + $top) / 2} {
-                set rows [expr {int(ceil(($top + $margin - $row_y) / double($row_height)))}]
-            } else {
-                set rows [expr {int(floor(($bottom - $margin - ($y1 - $y0) - $row_y) / double($row_height)))}]
-            }
-            set new_y [expr {$row_y + $rows * $row_height}]
+            set rows_up [expr {int(ceil(($top + $margin - $row_y) / double($row_height)))}]
+            set rows_down [expr {int(floor(($bottom - $margin - ($y1 - $y0) - $row_y) / double($row_height)))}]
+            set ys [lsort -integer -command [list ::nearer $y] [list \
+                [expr {$row_y + $rows_up * $row_height}] [expr {$row_y + $rows_down * $row_height}]]]
         }
-
-        if {$new_x == $x && $new_y == $y} {
+        if {[llength $xs] == 1 && [llength $ys] == 1} {
             continue
         }
+
+        # The nearest of the sides whose move keeps the cell's clock nets within reach
+        set entries [::clock_net_pins $inst]
+        set choices {}
+        foreach new_x $xs {
+            foreach new_y $ys {
+                lappend choices [list [expr {abs($new_x - $x) + abs($new_y - $y)}] $new_x $new_y]
+            }
+        }
+        set chosen ""
+        foreach choice [lsort -integer -index 0 $choices] {
+            lassign $choice cost new_x new_y
+            if {[::move_keeps_reach $entries [expr {$new_x - $x}] [expr {$new_y - $y}]]} {
+                set chosen $choice
+                break
+            }
+        }
+        if {$chosen eq ""} {
+            incr held
+            utl::warn FLW 947 "trunk strap pair: $name stays, no side of its pairs within reach"
+            continue
+        }
+        lassign $chosen cost new_x new_y
         $inst setLocation $new_x $new_y
         utl::info FLW 945 [format "trunk strap pair: %s moves by %.2f, %.2f um" $name \
             [expr {($new_x - $x) / double($units)}] [expr {($new_y - $y) / double($units)}]]
         lappend moved $name
     }
-    utl::info FLW 946 "trunk strap pair: [llength $moved] cells moved"
+    utl::info FLW 946 "trunk strap pair: [llength $moved] cells moved, $held stay for their clock nets' reach"
+    ::report_clock_reach 948 "clearing" $before $moved
     return $moved
+}
+
+proc ::nearer {origin a b} {
+    return [expr {abs($a - $origin) - abs($b - $origin)}]
 }
 
 # Trunk pins that break the clearance of ::clear_trunk_strap_columns, counted on the pin boxes
@@ -484,107 +511,477 @@ proc ::strap_span {rects x0 y0 x1 y1 margin level} {
     return [list $low $high]
 }
 
+# Reach of a moved trunk cell. Each move of ::clear_trunk_strap_columns and
+# ::seat_trunk_cells_clear keeps, on every clock net of the cell, the worst driver-to-load
+# distance (Manhattan, between pin centres) within the larger of its distance before the move and
+# a reach set by the net's driver. Figures from the routed SS extraction of release 1.4:
+# - A clock gate (ICGx1) drives one BUFx16f. The four clock-net pins over 45 ps in release 1.4
+#   were such inputs, 19.1, 19.4, 25.9 and 33.7 um from their gates, at 53.8, 53.4, 65.7 and
+#   73.5 ps: about 27.6 ps plus 1.36 ps a um, so 42 ps at 10.6 um. The reach keeps a quarter of
+#   that for the route's detours: 8 um.
+# - A buffer (BUFx12f or BUFx16f) drives up to 30 loads, and its output slew rises about 0.74 ps
+#   a fF (clkbuf_regs_0_ 12.9 ps at 6.9 fF, clkbuf_leaf_11_core_clk_regs 27.3 ps at 26.4 fF),
+#   with about 0.13 fF a um of clock wire (the word[3] gate's net: 2.1 fF at 2 um of wire in
+#   release 1.3, 6.1 fF at 33.7 um in 1.4), so 0.09 ps a um at the driver, and about twice that
+#   at the far pin with the wire's own resistance. The fullest leaf net read 29.8 ps at its far
+#   pin, 12 ps short of 42 ps, which 0.19 ps a um reaches at about 60 um. The reach keeps a
+#   quarter of that: 45 um.
+# A cell with no clear site within reach stays where it is, breaking the clearance, and
+# ::count_trunk_pins_near_pairs counts it.
+set ::trunk_cell_reach [dict create ICG 8.0 BUF 45.0]
+
+proc ::driver_reach {master} {
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set kind [expr {[string match ICG* $master] ? "ICG" : "BUF"}]
+    return [expr {round([dict get $::trunk_cell_reach $kind] * $units)}]
+}
+
+# Clock nets of an instance, as a list of {net pin_x pin_y is_driver others allowed}: the centre
+# of the instance's own pin on the net, whether that pin drives it, the other pins' centres, with
+# the driver first where the instance's pin is a load, and the worst driver-to-load distance that
+# a move may leave, in database units: the larger of the distance now and the driver's reach.
+proc ::clock_net_pins {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set own [::pin_centre $iterm]
+        set driver ""
+        set master [[$inst getMaster] getName]
+        set loads {}
+        foreach other [$net getITerms] {
+            if {[$other getInst] eq $inst} {
+                continue
+            }
+            if {[$other isOutputSignal]} {
+                set driver [::pin_centre $other]
+                set master [[[$other getInst] getMaster] getName]
+            } else {
+                lappend loads [::pin_centre $other]
+            }
+        }
+        set is_driver [$iterm isOutputSignal]
+        if {!$is_driver && $driver eq ""} {
+            continue
+        }
+        set entry [list $net {*}$own $is_driver [expr {$is_driver ? $loads : [list $driver {*}$loads]}]]
+        lappend nets [list {*}$entry [expr {max([::clock_net_reach $entry 0 0], [::driver_reach $master])}]]
+    }
+    return $nets
+}
+
+proc ::pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Worst driver-to-load distance of one entry of ::clock_net_pins with the instance moved by dx, dy
+proc ::clock_net_reach {entry dx dy} {
+    lassign $entry net x y is_driver others
+    set x [expr {$x + $dx}]
+    set y [expr {$y + $dy}]
+    set worst 0
+    if {$is_driver} {
+        foreach point $others {
+            lassign $point px py
+            set worst [expr {max($worst, abs($px - $x) + abs($py - $y))}]
+        }
+        return $worst
+    }
+    lassign [lindex $others 0] dx0 dy0
+    set worst [expr {abs($dx0 - $x) + abs($dy0 - $y)}]
+    foreach point [lrange $others 1 end] {
+        lassign $point px py
+        set worst [expr {max($worst, abs($px - $dx0) + abs($py - $dy0))}]
+    }
+    return $worst
+}
+
+# Whether a move by dx, dy keeps every clock net of the instance within its allowed distance
+proc ::move_keeps_reach {entries dx dy} {
+    foreach entry $entries {
+        if {[::clock_net_reach $entry $dx $dy] > [lindex $entry 5]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Worst driver-to-load distance, in um, of each clock net of the named instances, as a dict of
+# net name to distance
+proc ::clock_reach_by_net {names} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set reach [dict create]
+    foreach name $names {
+        foreach entry [::clock_net_pins [$block findInst $name]] {
+            dict set reach [[lindex $entry 0] getName] [expr {[::clock_net_reach $entry 0 0] / double($units)}]
+        }
+    }
+    return $reach
+}
+
+# Prints the worst distance of ::clock_reach_by_net before and after a step, on the nets of
+# the cells that it moved, and the largest growth on one net
+proc ::report_clock_reach {id step before names} {
+    set after [::clock_reach_by_net $names]
+    set worst_before {0.0 -}
+    set worst_after {0.0 -}
+    set growth {0.0 -}
+    dict for {net reach} $after {
+        set old [expr {[dict exists $before $net] ? [dict get $before $net] : $reach}]
+        if {$old > [lindex $worst_before 0]} {
+            set worst_before [list $old $net]
+        }
+        if {$reach > [lindex $worst_after 0]} {
+            set worst_after [list $reach $net]
+        }
+        if {$reach - $old > [lindex $growth 0]} {
+            set growth [list [expr {$reach - $old}] $net]
+        }
+    }
+    utl::info FLW $id [format "trunk strap pair: %s, worst clock driver-to-load distance on the moved cells'\
+        %d nets %.1f um before (%s), %.1f um after (%s), largest growth %.1f um (%s), reach %.1f um behind a clock gate, %.1f behind a buffer" \
+        $step [dict size $after] {*}$worst_before {*}$worst_after {*}$growth \
+        [dict get $::trunk_cell_reach ICG] [dict get $::trunk_cell_reach BUF]]
+}
+
 # The legalizer returns a moved cell to the nearest free site, which can lie back inside the
 # clearance where the cell's new site was taken. Each trunk cell that still breaks it after a
 # detailed placement goes to the nearest free run of sites, within 30 rows and 20 um, whose
-# outline keeps the clearance from every M6 and M7 pair, in that row's orientation, so that the
-# next detailed placement has nothing to move. Returns the names of the cells that moved.
-proc ::seat_trunk_cells_clear {} {
+# outline keeps the clearance from every M6 and M7 pair, in that row's orientation, and whose
+# move keeps the cell's clock nets within reach (::move_keeps_reach), so that the next detailed
+# placement has nothing to move. The cells move one at a time, each against the others' new
+# places. A clock gate and the one buffer that it drives, whose net allows only the gate's short
+# reach, move together where neither finds a site alone: the pair takes the nearest site of the
+# cell that broke the clearance from which the other has a site within reach. Prints the worst
+# driver-to-load distance over the clock nets of the cells that moved, before and after, and
+# returns the names of those cells.
+namespace eval ::seat {}
+
+# Rows, occupied intervals and strap pairs of the block, in ::seat's variables
+proc ::seat::init {} {
     set block [ord::get_db_block]
-    set units [$block getDbUnitsPerMicron]
-    set straps [::strap_boxes]
-    set m6 [::trunk_pair_clearance M6]
-    set m7 [::trunk_pair_clearance M7]
-    set rows [lsort -integer -index 1 [lmap row [$block getRows] {
+    set ::seat::units [$block getDbUnitsPerMicron]
+    set ::seat::straps [::strap_boxes]
+    set ::seat::m6 [::trunk_pair_clearance M6]
+    set ::seat::m7 [::trunk_pair_clearance M7]
+    set ::seat::rows [lsort -integer -index 1 [lmap row [$block getRows] {
         list $row {*}[$row getOrigin] [[$row getBBox] xMax]
     }]]
-    set site [[[lindex $rows 0 0] getSite] getWidth]
-    set height [[[lindex $rows 0 0] getSite] getHeight]
-    set first_y [lindex $rows 0 2]
-
-    # Occupied x intervals in each row, by row index
-    set taken [dict create]
+    set ::seat::site [[[lindex $::seat::rows 0 0] getSite] getWidth]
+    set ::seat::height [[[lindex $::seat::rows 0 0] getSite] getHeight]
+    set ::seat::first_y [lindex $::seat::rows 0 2]
+    set ::seat::taken [dict create]
+    # Cells that a seat may not overlap even where the legalizer may push cells aside: trunk
+    # cells, cells that do not move, and cells outside the core class
+    set ::seat::fixed [dict create]
+    foreach name [dict keys [::trunk_cells]] {
+        dict set ::seat::fixed $name 1
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ni {PLACED UNPLACED SUGGESTED} || [[$inst getMaster] getType] ne "CORE"} {
+            dict set ::seat::fixed [$inst getName] 1
+        }
+    }
     foreach inst [$block getInsts] {
         set box [$inst getBBox]
-        set low [expr {max(0, ([$box yMin] - $first_y) / $height)}]
-        set high [expr {([$box yMax] - $first_y - 1) / $height}]
+        set low [expr {max(0, ([$box yMin] - $::seat::first_y) / $::seat::height)}]
+        set high [expr {([$box yMax] - $::seat::first_y - 1) / $::seat::height}]
         for {set r $low} {$r <= $high} {incr r} {
-            dict lappend taken $r [list [$box xMin] [$box xMax] [$inst getName]]
+            dict lappend ::seat::taken $r [list [$box xMin] [$box xMax] [$inst getName]]
         }
     }
+}
 
+# Whether an instance's outline breaks the clearance where it stands
+proc ::seat::breaks {inst} {
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    return [expr {[lindex [::strap_span [dict get $::seat::straps M6] $x0 $y0 $x1 $y1 $::seat::m6 1] 0] ne ""
+        || [lindex [::strap_span [dict get $::seat::straps M7] $x0 $y0 $x1 $y1 $::seat::m7 0] 0] ne ""}]
+}
+
+# Whether a cell of the given width fits at x in row r, clear of the pairs and of every other
+# cell than itself, or, with displace set, of every cell that the legalizer may not push aside
+proc ::seat::fits {name width r x {displace 0}} {
+    lassign [lindex $::seat::rows $r] row row_x row_y row_x_max
+    if {$x < $row_x || $x + $width > $row_x_max} {
+        return 0
+    }
+    if {[lindex [::strap_span [dict get $::seat::straps M7] $x $row_y [expr {$x + $width}] \
+            [expr {$row_y + $::seat::height}] $::seat::m7 0] 0] ne ""} {
+        return 0
+    }
+    foreach other [dict get $::seat::taken $r] {
+        if {[lindex $other 0] < $x + $width && [lindex $other 1] > $x && [lindex $other 2] ne $name
+                && (!$displace || [dict exists $::seat::fixed [lindex $other 2]])} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Whether row r is clear of the M6 pairs over the x span of a cell
+proc ::seat::row_clear {r x0 x1} {
+    set row_y [lindex $::seat::rows $r 2]
+    return [expr {[lindex [::strap_span [dict get $::seat::straps M6] $x0 $row_y $x1 \
+        [expr {$row_y + $::seat::height}] $::seat::m6 1] 0] eq ""}]
+}
+
+# Nearest free clear site of an instance, within 30 rows and 20 um, whose move keeps its clock
+# nets (entries of ::clock_net_pins) within reach, as {r x}, or an empty list. With displace set,
+# the site may hold cells that the legalizer can push aside (::seat::fits).
+proc ::seat::nearest {inst entries {displace 0}} {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    set width [expr {$x1 - $x0}]
+    set here [expr {($y0 - $::seat::first_y) / $::seat::height}]
+    set best ""
+    set best_cost 0
+    for {set step 0} {$step <= 60} {incr step} {
+        set r [expr {$here + ($step % 2 ? ($step + 1) / 2 : -$step / 2)}]
+        if {$r < 0 || $r >= [llength $::seat::rows]} {
+            continue
+        }
+        lassign [lindex $::seat::rows $r] row row_x row_y row_x_max
+        set dy [expr {abs($row_y - $y0)}]
+        if {$best ne "" && $dy >= $best_cost} {
+            continue
+        }
+        if {![::seat::row_clear $r $x0 $x1]} {
+            continue
+        }
+        for {set dx 0} {$dx <= 20 * $::seat::units} {incr dx $::seat::site} {
+            if {$best ne "" && $dy + $dx >= $best_cost} {
+                break
+            }
+            foreach sign {1 -1} {
+                set x [expr {$row_x + round(($x0 + $sign * $dx - $row_x) / double($::seat::site)) * $::seat::site}]
+                if {![::seat::fits $name $width $r $x $displace]
+                        || ![::move_keeps_reach $entries [expr {$x - $x0}] [expr {$row_y - $y0}]]} {
+                    continue
+                }
+                set best [list $r $x]
+                set best_cost [expr {$dy + abs($x - $x0)}]
+                break
+            }
+            if {$best ne "" && [lindex $best 0] == $r} {
+                break
+            }
+        }
+    }
+    return $best
+}
+
+# Every free clear site of an instance within 30 rows and 20 um whose move keeps the given clock
+# nets within reach, as {cost r x}, nearest first
+proc ::seat::sites {inst entries} {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    set width [expr {$x1 - $x0}]
+    set here [expr {($y0 - $::seat::first_y) / $::seat::height}]
+    set found {}
+    for {set r [expr {max(0, $here - 30)}]} {$r <= min($here + 30, [llength $::seat::rows] - 1)} {incr r} {
+        if {![::seat::row_clear $r $x0 $x1]} {
+            continue
+        }
+        lassign [lindex $::seat::rows $r] row row_x row_y row_x_max
+        set dy [expr {abs($row_y - $y0)}]
+        set low [expr {$row_x + round(($x0 - 20 * $::seat::units - $row_x) / double($::seat::site)) * $::seat::site}]
+        for {set x $low} {$x <= $x0 + 20 * $::seat::units} {incr x $::seat::site} {
+            if {[::seat::fits $name $width $r $x]
+                    && [::move_keeps_reach $entries [expr {$x - $x0}] [expr {$row_y - $y0}]]} {
+                lappend found [list [expr {$dy + abs($x - $x0)}] $r $x]
+            }
+        }
+    }
+    return [lsort -integer -index 0 $found]
+}
+
+# Moves an instance to site x of row r, in the row's orientation
+proc ::seat::place {inst r x} {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set low [expr {max(0, ([$box yMin] - $::seat::first_y) / $::seat::height)}]
+    set high [expr {([$box yMax] - $::seat::first_y - 1) / $::seat::height}]
+    for {set old $low} {$old <= $high} {incr old} {
+        dict set ::seat::taken $old [lsearch -all -inline -not -index 2 [dict get $::seat::taken $old] $name]
+    }
+    lassign [lindex $::seat::rows $r] row row_x row_y
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $row_y
+    dict lappend ::seat::taken $r [list $x [expr {$x + $width}] $name]
+}
+
+# The clock gate or buffer that forms a pair with an instance: the one buffer that a clock gate
+# drives, or the gate that drives a buffer alone. Returns {partner shared_net} or an empty list.
+proc ::seat::partner {inst} {
+    set gate ""
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set gate $inst
+    } else {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal] && [string match ICG* [[[$other getInst] getMaster] getName]]} {
+                        set gate [$other getInst]
+                    }
+                }
+            }
+        }
+    }
+    if {$gate eq ""} {
+        return {}
+    }
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+    if {[llength $loads] != 1} {
+        return {}
+    }
+    set other [expr {$gate eq $inst ? [lindex $loads 0] : $gate}]
+    if {$other eq $inst} {
+        return {}
+    }
+    return [list $other $net]
+}
+
+# A pair's move: the nearest site of the instance, from its first 400, whose nets other than
+# the shared one stay within reach and from which the partner has a free clear site within
+# reach, the shared net held to the distance that it allowed before. Returns the moves as
+# {{inst r x} {partner r x}}, or an empty list; the instances are left where they stood.
+proc ::seat::pair_move {inst partner shared} {
+    set entries [::clock_net_pins $inst]
+    set allowed ""
+    set own {}
+    foreach entry $entries {
+        if {[lindex $entry 0] eq $shared} {
+            set allowed [lindex $entry 5]
+        } else {
+            lappend own $entry
+        }
+    }
+    if {$allowed eq ""} {
+        return {}
+    }
+    lassign [$inst getLocation] home_x home_y
+    set home_orient [$inst getOrient]
+    set home_r [expr {($home_y - $::seat::first_y) / $::seat::height}]
+    set saved_taken $::seat::taken
+    set result {}
+    foreach site [lrange [::seat::sites $inst $own] 0 399] {
+        lassign $site cost r x
+        ::seat::place $inst $r $x
+        set partner_entries {}
+        foreach entry [::clock_net_pins $partner] {
+            if {[lindex $entry 0] eq $shared} {
+                lset entry 5 $allowed
+            }
+            lappend partner_entries $entry
+        }
+        if {![::seat::breaks $partner] && [::move_keeps_reach $partner_entries 0 0]} {
+            set spot [list [expr {([lindex [$partner getLocation] 1] - $::seat::first_y) / $::seat::height}] \
+                [lindex [$partner getLocation] 0]]
+        } else {
+            set spot [::seat::nearest $partner $partner_entries]
+        }
+        $inst setOrient $home_orient
+        $inst setLocation $home_x $home_y
+        set ::seat::taken $saved_taken
+        if {[llength $spot]} {
+            set result [list [list $inst $r $x] [list $partner {*}$spot]]
+            break
+        }
+    }
+    return $result
+}
+
+proc ::seat_trunk_cells_clear {{displace 0}} {
+    set block [ord::get_db_block]
+    ::seat::init
     set unseated 0
     set seated {}
+    set candidates {}
     dict for {name inst} [::trunk_cells] {
-        set box [$inst getBBox]
-        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-        if {[lindex [::strap_span [dict get $straps M6] $x0 $y0 $x1 $y1 $m6 1] 0] eq ""
-            && [lindex [::strap_span [dict get $straps M7] $x0 $y0 $x1 $y1 $m7 0] 0] eq ""} {
-            continue
+        if {[::seat::breaks $inst]} {
+            lappend candidates $name
         }
-        set width [expr {$x1 - $x0}]
-        set here [expr {($y0 - $first_y) / $height}]
-        set best ""
-        set best_cost 0
-        for {set step 0} {$step <= 60} {incr step} {
-            set r [expr {$here + ($step % 2 ? ($step + 1) / 2 : -$step / 2)}]
-            if {$r < 0 || $r >= [llength $rows]} {
-                continue
-            }
-            lassign [lindex $rows $r] row row_x row_y row_x_max
-            set dy [expr {abs($row_y - $y0)}]
-            if {$best ne "" && $dy >= $best_cost} {
-                continue
-            }
-            if {[lindex [::strap_span [dict get $straps M6] $x0 $row_y $x1 [expr {$row_y + $height}] $m6 1] 0] ne ""} {
-                continue
-            }
-            set others [lsearch -all -inline -not -index 2 [dict get $taken $r] $name]
-            for {set dx 0} {$dx <= 20 * $units} {incr dx $site} {
-                if {$best ne "" && $dy + $dx >= $best_cost} {
-                    break
-                }
-                foreach sign {1 -1} {
-                    set x [expr {$row_x + round(($x0 + $sign * $dx - $row_x) / double($site)) * $site}]
-                    if {$x < $row_x || $x + $width > $row_x_max} {
-                        continue
-                    }
-                    if {[lindex [::strap_span [dict get $straps M7] $x $row_y [expr {$x + $width}] \
-                            [expr {$row_y + $height}] $m7 0] 0] ne ""} {
-                        continue
-                    }
-                    set free 1
-                    foreach other $others {
-                        if {[lindex $other 0] < $x + $width && [lindex $other 1] > $x} {
-                            set free 0
-                            break
-                        }
-                    }
-                    if {$free} {
-                        set best [list $r $x $row]
-                        set best_cost [expr {$dy + abs($x - $x0)}]
-                        break
-                    }
-                }
-                if {$best ne "" && [lindex $best 0] == $r} {
-                    break
-                }
-            }
-        }
-        if {$best eq ""} {
-            incr unseated
-            utl::warn FLW 1000 "trunk strap pair: no clear site for $name"
-            continue
-        }
-        lassign $best r x row
-        set old_r $here
-        dict set taken $old_r [lsearch -all -inline -not -index 2 [dict get $taken $old_r] $name]
-        $inst setOrient [$row getOrient]
-        $inst setLocation $x [lindex $rows $r 2]
-        dict lappend taken $r [list $x [expr {$x + $width}] $name]
-        lappend seated $name
     }
-    utl::info FLW 1001 "trunk strap pair: [llength $seated] trunk cells seated clear of the pairs,\
-        $unseated found no clear site"
+    set pairs 0
+    set pushed {}
+    set before [::clock_reach_by_net [concat $candidates [lmap name $candidates {
+        set partner [lindex [::seat::partner [$block findInst $name]] 0]
+        expr {$partner eq "" ? [continue] : [$partner getName]}
+    }]]]
+    foreach name $candidates {
+        set inst [$block findInst $name]
+        if {![::seat::breaks $inst]} {
+            continue
+        }
+        set entries [::clock_net_pins $inst]
+        set spot [::seat::nearest $inst $entries]
+        if {[llength $spot]} {
+            ::seat::place $inst {*}$spot
+            lappend seated $name
+            continue
+        }
+        lassign [::seat::partner $inst] partner shared
+        set moves {}
+        if {$partner ne ""} {
+            set moves [::seat::pair_move $inst $partner [$shared getName]]
+        }
+        if {[llength $moves]} {
+            incr pairs
+            foreach move $moves {
+                lassign $move cell r x
+                ::seat::place $cell $r $x
+                if {[lsearch -exact $seated [$cell getName]] < 0} {
+                    lappend seated [$cell getName]
+                }
+            }
+            utl::info FLW 1016 "trunk strap pair: $name seated with [$partner getName], which its clock gate's reach holds"
+            continue
+        }
+        if {$displace} {
+            set spot [::seat::nearest $inst $entries 1]
+            if {[llength $spot]} {
+                ::seat::place $inst {*}$spot
+                lappend seated $name
+                lappend pushed $inst
+                continue
+            }
+        }
+        incr unseated
+        utl::warn FLW 1000 "trunk strap pair: no clear site within reach for $name"
+    }
+
+    # Every trunk cell stays put while the legalizer pushes aside the cells under those seated
+    # over others
+    if {[llength $pushed]} {
+        set held {}
+        dict for {name inst} [::trunk_cells] {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend held $inst
+            }
+        }
+        detailed_placement
+        foreach inst $held {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    utl::info FLW 1001 "trunk strap pair: [llength $seated] trunk cells seated clear of the pairs, $pairs pairs of\
+        them together, [llength $pushed] over cells that the legalizer pushed aside, $unseated found no clear\
+        site within reach"
+    ::report_clock_reach 1011 "seating" $before $seated
     return $seated
 }

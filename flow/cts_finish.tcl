@@ -70,11 +70,14 @@ unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
 repair_timing_helper -max_buffer_percent 40
 
 # Trunk cells clear of the M6 and M7 strap pairs (flow/clock_trunk.tcl): moved, legalized, and
-# those that the legalizer put back seated on free sites clear of the pairs; the count of trunk
-# pins that still break the clearance is printed.
+# those that the legalizer put back seated on sites clear of the pairs and within reach of their
+# clock nets, over cells that the legalizer then pushes aside where no free site is in reach; the
+# count of trunk pins that still break the clearance is printed.
+# The repaired tree is saved first, so that these steps can be tried again alone on it.
+write_db $::env(RESULTS_DIR)/4_1_cts_repaired.odb
 ::clear_trunk_strap_columns
 detailed_placement
-::seat_trunk_cells_clear
+::seat_trunk_cells_clear 1
 detailed_placement
 ::count_trunk_pins_near_pairs
 check_placement -verbose

@@ -179,14 +179,27 @@ foreach inst $held {
     $inst setPlacementStatus PLACED
 }
 
-# Trunk cells that the legalizer left inside the clearance take free sites clear of the pairs
-# (flow/clock_trunk.tcl); those that move route again too.
-foreach name [::seat_trunk_cells_clear] {
-    set inst [$block findInst $name]
+# Trunk cells that the legalizer left inside the clearance take sites clear of the pairs and
+# within reach of their clock nets, over cells that the legalizer then pushes aside where no
+# free site is in reach (flow/clock_trunk.tcl). Every cell that moves, seated or pushed, routes
+# again too.
+set places [dict create]
+foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+}
+::seat_trunk_cells_clear 1
+set pushed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [list {*}[$inst getLocation] [$inst getOrient]]} {
+        continue
+    }
     if {[lsearch -exact $changed $inst] < 0} {
         lappend changed $inst
+        incr pushed
     }
 }
+utl::info FLW 1017 "eco: $pushed cells moved by the seating join the changed cells"
 check_placement -verbose
 ::count_trunk_pins_near_pairs
 utl::info FLW 961 "eco: [llength $changed] new or resized cells"
@@ -254,80 +267,9 @@ if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
     utl::info FLW 975 "eco: every net routed again, [dict size $nets] nets"
 }
 
-# The router takes every net with guides as a net to route, and the routed database keeps the
-# guides of all of them. eco_route routes the nets of a dict (name to net) whose wires went:
-# only they keep their guides, and the others' are kept aside for the retries below, and in
-# ::eco_guides for the trunk window round (flow/trunk_windows.tcl), each net's first saved set.
-set ::eco_guides [dict create]
-#
-# The router computes access points only for the pins of nets that it routes, yet it also needs
-# them on a net that keeps its wires when that net's pin lies in a routed region. Where a cell
-# of that kind has no routed twin, the route stops on the pin (DRT-1231). That net is then
-# routed as well, with its old guides, and the route starts again.
-proc reroute_net {net guides} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    foreach guide $guides {
-        lassign $guide layer via_layer x_min y_min x_max y_max congested
-        if {$via_layer eq "NULL"} {
-            set via_layer $layer
-        }
-        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_min $y_min $x_max $y_max] $congested
-    }
-}
-proc eco_route {nets drc_report {end_iter 64}} {
-    set block [ord::get_db_block]
-    set saved_guides [dict create]
-    foreach net [$block getNets] {
-        if {[dict exists $nets [$net getName]]} {
-            continue
-        }
-        set guides {}
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
-                [$box xMax] [$box yMax] [$guide isCongested]]
-        }
-        if {[llength $guides]} {
-            dict set saved_guides [$net getName] $guides
-            if {![dict exists $::eco_guides [$net getName]]} {
-                dict set ::eco_guides [$net getName] $guides
-            }
-        }
-        $net clearGuides
-    }
-    set attempt 0
-    while {1} {
-        incr attempt
-        utl::redirectStringBegin
-        set failed [catch {
-            detailed_route -output_drc $drc_report -droute_end_iter $end_iter -verbose 1
-        } message]
-        set output [utl::redirectStringEnd]
-        puts $output
-        if {!$failed} {
-            break
-        }
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-        if {![llength $pins] || $attempt >= 20} {
-            utl::error FLW 965 "eco: detailed route failed in attempt $attempt: $message"
-        }
-        foreach {line pin} $pins {
-            set separator [string last / $pin]
-            set inst [$block findInst [string range $pin 0 [expr {$separator - 1}]]]
-            set net [[$inst findITerm [string range $pin [expr {$separator + 1}] end]] getNet]
-            set name [$net getName]
-            if {[dict exists $nets $name] || ![dict exists $saved_guides $name]} {
-                utl::error FLW 966 "eco: $pin has no access point on a net that is already routed"
-            }
-            reroute_net $net [dict get $saved_guides $name]
-            dict set nets $name $net
-            utl::info FLW 967 "eco: attempt $attempt stopped at $pin, net $name is routed too"
-        }
-    }
-}
+# Routing procedures of the stage: eco_route, reroute_net, low_trunk_nets and ::eco_guides
+# (flow/eco_route.tcl)
+source $::env(PROJECT_ROOT)/flow/eco_route.tcl
 eco_route $nets $::env(REPORTS_DIR)/7_eco_drc.rpt
 
 # Trunk nets with wire below M6 outside the 2 um pin-access window (scripts/clock_layers.py,
@@ -337,30 +279,9 @@ eco_route $nets $::env(REPORTS_DIR)/7_eco_drc.rpt
 # database (runs/mirror-pass.rst), one such round at four threads took the check from 49.8 um
 # on 17 nets to 12.3 um on 7 nets, in 25 minutes (violations 183, 5, 2, 0). One round is run:
 # each costs a full detailed-route pass over the die.
-proc low_trunk_nets {round} {
-    set odb $::env(RESULTS_DIR)/7_eco_round_$round.odb
-    write_db $odb
-    set failed [catch {exec python3 $::env(PROJECT_ROOT)/scripts/clock_layers.py --odb $odb \
-        --out $::env(REPORTS_DIR)/7_eco_clock_layers_$round.txt 2>@1} output]
-    file delete $odb
-    puts $output
-    if {![regexp {clock_layers: (PASS|FAIL) \((\d+) failures\)} $output line verdict count]} {
-        utl::error FLW 994 "eco: the clock-layer check gave no verdict in round $round"
-    }
-    set names [lmap {line name} [regexp -all -inline {FAIL: trunk net (\S+) has} $output] {set name}]
-    if {[llength $names] != $count || ($verdict eq "FAIL") != ($count > 0) || ($failed && !$count)} {
-        utl::error FLW 995 "eco: the clock-layer check's lines do not agree in round $round"
-    }
-    return $names
-}
-set rounds 1
-for {set round 1} {$round <= $rounds} {incr round} {
-    set names [low_trunk_nets $round]
-    if {![llength $names]} {
-        break
-    }
-    set low [dict create]
-    foreach name $names {
+set low [low_trunk_nets 1]
+if {[dict size $low]} {
+    dict for {name length} $low {
         set net [$block findNet $name]
         if {$net eq "NULL" || [$net getWire] eq "NULL" || ![llength [$net getGuides]]} {
             utl::error FLW 996 "eco: $name is not a routed net with guides"
@@ -369,18 +290,19 @@ for {set round 1} {$round <= $rounds} {incr round} {
         ::lift_trunk_guides $net
         dict set low $name $net
     }
-    utl::info FLW 997 "eco: round $round routes [dict size $low] trunk nets with wire below M6 again"
-    eco_route $low $::env(REPORTS_DIR)/7_eco_drc_round_$round.rpt
+    utl::info FLW 997 "eco: round 1 routes [dict size $low] trunk nets with wire below M6 again"
+    eco_route $low $::env(REPORTS_DIR)/7_eco_drc_round_1.rpt
 }
 
-# A second round for the nets whose track changes still step below M6 mid-run, with windows
-# closed to them below M6 (flow/trunk_windows.tcl), and the clock-layer check once more for
-# the log
+# Rounds for the nets whose track changes still step below M6 mid-run, with windows closed to
+# them below M6 (flow/trunk_windows.tcl), each followed by the clock-layer check on the whole
+# die, which covers every net that the round routed. A round can give a trunk net that it
+# routes beside an offender a new step (release 1.4: 0.19 um of M5 on one such net after its
+# only window round), so the rounds repeat while the check fails and a round finds a mid-run
+# segment, two at most: each costs a detailed-route pass over the die, about 15 minutes at eight
+# threads, and twice that where its route ends with violations and runs again without windows.
 source $::env(PROJECT_ROOT)/flow/trunk_windows.tcl
-if {[::trunk_window_round 2 $::env(REPORTS_DIR)/7_eco_drc_round_2.rpt]} {
-    low_trunk_nets 3
-}
-
+::trunk_window_rounds 2 2
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -10,7 +10,7 @@
 # every other wire fixed; the obstructions then go. The round stops after END_ITER iterations
 # of the detailed router, and a route that ends with violations is not kept: the same nets
 # route again without the windows, as in the first round. eco_route and ::eco_guides are
-# flow/eco.tcl's. Returns the number of nets routed again.
+# flow/eco_route.tcl's. Returns a dict of the names of the nets routed again to their nets.
 proc ::trunk_window_round {round drc_report {end_iter 6}} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
@@ -26,7 +26,7 @@ proc ::trunk_window_round {round drc_report {end_iter 6}} {
         if {$failed || ![regexp {trunk_windows: no mid-run segments below M6} $output]} {
             utl::error FLW 1002 "eco: the trunk window list failed in round $round"
         }
-        return 0
+        return [dict create]
     }
 
     set obstructions {}
@@ -93,7 +93,31 @@ proc ::trunk_window_round {round drc_report {end_iter 6}} {
             utl::error FLW 1008 "eco: round $round without windows ended with $markers violations"
         }
     }
-    return [dict size $nets]
+    return $nets
+}
+
+# Window rounds from round FIRST, at most COUNT of them. After each round the clock-layer check
+# (low_trunk_nets, flow/eco_route.tcl) runs on the whole die, and each failing net is printed
+# with whether the round routed it. The rounds stop when the check passes, when a round finds no
+# mid-run segment below M6, or after COUNT rounds.
+proc ::trunk_window_rounds {first count} {
+    for {set round $first} {$round < $first + $count} {incr round} {
+        set routed [::trunk_window_round $round $::env(REPORTS_DIR)/7_eco_drc_round_$round.rpt]
+        if {![dict size $routed]} {
+            utl::info FLW 1013 "eco: round $round finds no mid-run segment below M6, the rounds end"
+            return
+        }
+        set low [low_trunk_nets [expr {$round + 1}]]
+        dict for {name length} $low {
+            utl::info FLW 1014 [format "eco: after round %d, %s has %.2f um below M6 outside pin access, %s" \
+                $round $name $length [expr {[dict exists $routed $name] ? "routed in the round" : "not routed in the round"}]]
+        }
+        if {![dict size $low]} {
+            utl::info FLW 1013 "eco: after round $round no trunk net has wire below M6 outside pin access"
+            return
+        }
+    }
+    utl::warn FLW 1015 "eco: the window rounds end after $count rounds with trunk wire below M6 left"
 }
 
 # Violations in a detailed-route report: an empty report has none, and a report with lines but

@@ -181,6 +181,7 @@ foreach clock $clocks {
 # Slew at SS on every load pin of the clock nets: the clock pins and the inputs of the tree's
 # buffers and gates. The larger of rise and fall counts.
 set slew_rows {}
+set over_pins {}
 foreach clock $clocks {
     lassign [walk_clock $clock] sinks tree_cells other_loads tree_inputs
     set over 0
@@ -197,6 +198,7 @@ foreach clock $clocks {
         if {$slew > $slew_limit} {
             incr over
             puts [format "slew over: %s %.1f ps" $name $slew]
+            lappend over_pins [list $clock $slew $name]
         }
         if {$worst eq "" || $slew > [lindex $worst 0]} {
             set worst [list $slew $name]
@@ -228,6 +230,13 @@ foreach row $slew_rows {
     puts [format "%-10s %7d %10d %15.1f  %s" $clock $count $over $worst $name]
 }
 puts "limits: insertion $insertion_limit ps, skew $skew_limit ps, clock slew $slew_limit ps\n"
+if {[llength $over_pins]} {
+    puts "pins over the clock slew limit, worst first:"
+    foreach row [lsort -real -decreasing -index 1 $over_pins] {
+        puts [format "  %-10s %7.1f ps  %s" {*}$row]
+    }
+    puts ""
+}
 foreach problem $problems {
     puts "FAIL: $problem"
 }
