@@ -28,7 +28,8 @@ proc eco_route {nets drc_report {end_iter 64}} {
     set block [ord::get_db_block]
     set saved_guides [dict create]
     foreach net [$block getNets] {
-        if {[dict exists $nets [$net getName]]} {
+        set routed [dict exists $nets [$net getName]]
+        if {$routed && ([dict exists $::eco_guides [$net getName]] || ![::trunk_net $net])} {
             continue
         }
         set guides {}
@@ -37,11 +38,18 @@ proc eco_route {nets drc_report {end_iter 64}} {
             lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
                 [$box xMax] [$box yMax] [$guide isCongested]]
         }
+        # A trunk net's first guides are kept whether or not this call routes it: a later
+        # window round may route it again beside another net (release 1.5's first run stopped
+        # on a net that the full reroute and every round had routed, so none had kept them).
+        if {[llength $guides] && ![dict exists $::eco_guides [$net getName]]
+                && ($routed || [::trunk_net $net])} {
+            dict set ::eco_guides [$net getName] $guides
+        }
+        if {$routed} {
+            continue
+        }
         if {[llength $guides]} {
             dict set saved_guides [$net getName] $guides
-            if {![dict exists $::eco_guides [$net getName]]} {
-                dict set ::eco_guides [$net getName] $guides
-            }
         }
         $net clearGuides
     }
