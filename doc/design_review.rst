@@ -23,7 +23,9 @@ read permutation alone, before the full run of commit ``e9e250f``. C17 to
 C20 come from a review of the register split's rule for leaf nets, made with
 the files and read-only queries on a trial of the tree step and global route
 on the split pass's placement, while the full run of commit ``a69d593`` was
-in synthesis and placement.
+in synthesis and placement. C21 and C22 come from the release 1.4 record's
+two misses, read on that run's databases, before the changes of release 1.5
+to the tree step's seating and the ECO stage's rerouting rounds.
 
 A row's state became covered when its test or run passed, in the runs recorded
 under ``runs/`` and the bench of the same commit. Sections named below
@@ -476,3 +478,44 @@ are those of "Polar decoder specification" unless the interface document,
      - None: in the trial all 1,180 leaf nets were driven by buffers.
      - the trial's tree-step database
      - no change
+   * - C21
+     - The tree step's seating moved each trunk cell alone to the nearest
+       free site clear of the strap pairs, with no bound on its distance from
+       its driver or loads. In release 1.4 it left the ``ICGx1`` gates of
+       ``stop_unit`` ``word[3]`` and ``word[7]`` 33.7 and 25.9 um from their
+       first ``BUFx16f`` (2.2 and 0.1 um in release 1.3): 4 clock-net pins
+       read over 45 ps at SS, worst 73.5 ps, and the ``word[3]`` branch became
+       the latest, taking insertion from 315.6 to 332.0 ps and skew from 58.6
+       to 74.7 ps.
+     - high
+     - Every move of a trunk cell keeps each of its clock nets within its
+       driver's reach (8 um behind a gate, 45 um behind a buffer, derived in
+       the specification, section "Clock tree", step 9); a gate and its
+       buffer may move together, and where no free site is in reach the cell
+       takes a clear site over cells that the legalizer then pushes aside.
+       The ECO stage routes every cell that this moves again.
+     - tree-step trial on release 1.4's placement (no pin within the
+       clearance, gates 1.4 to 7.2 um from their buffers); the clean run of
+       ``47bf6b3`` for release 1.5
+     - fixed in the tree step; not yet covered: the clean run of ``47bf6b3``
+       repeated the trial's tree step and read 307.8 ps insertion, 52.1 ps
+       skew and no gate or buffer input over 45 ps at SS on its base route,
+       but stopped in the ECO stage, so no sign-off database shows the clock
+       report (release 1.5 attempt record)
+   * - C22
+     - The ECO stage's windowed round checked no net after it routed. In
+       release 1.4 it cleared its one net, but
+       ``clknet_0_core.left_side.group[3].permute_gate.gated_clk``, one of the
+       trunk nets routed again beside it, came out with a 0.19 um step of M5.
+     - medium
+     - The clock wire report runs on the whole die after each windowed round,
+       naming each failing net and whether the round routed it, and the round
+       repeats while it fails and finds a mid-run segment, two rounds at
+       most (specification, section "Clock tree", step 10).
+     - window-round trial on release 1.4's ECO database; the clean run of
+       ``47bf6b3`` for release 1.5
+     - open: the check after each round works, but the rounds do not
+       converge. On release 1.4's database two rounds moved the one step
+       from 0.19 to 0.33 um; in the clean run of ``47bf6b3`` the second round
+       left 6 nets failing (3.40 um), all routed in it, and the third stopped
+       the stage on a net without saved guides, fixed in commit ``ea70f83``

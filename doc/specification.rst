@@ -783,7 +783,13 @@ The flow builds the tree in these steps, in this order:
     while the report fails and a round finds a mid-run segment, two rounds
     at most, since each costs a detailed-route pass over the die of about 15
     minutes at eight threads, and twice that where it ends with violations
-    and routes again without windows.
+    and routes again without windows. The rounds did not converge: on
+    release 1.4's ECO database two more rounds moved the one step from 0.19
+    to 0.33 um, and in the clean run of commit ``47bf6b3`` the second round
+    left 6 failing nets (3.40 um), every one of them routed in it (release
+    1.5 attempt record). Routing the trunk nets beside an offender again
+    gives them steps of their own, so the windowed round is not the way to
+    hold the trunks on M6 and M7; what replaces it is not yet written.
 
 Insertion estimate
 ~~~~~~~~~~~~~~~~~~

@@ -234,3 +234,15 @@ standard-cell area without the macros. Figures marked "flow view" are the flow's
      - 0
      - 0 before and after the ECO stage; drc pass on six draws
      - 10,243
+   * - `release-1.5 attempt <release-1.5.rst>`_
+     - 47bf6b3, clean checkout
+     - ``make signoff``: trunk cells within reach of their clock nets,
+       repeated ECO windowed rounds; stopped in the ECO stage's third round
+       (FLW-1005, fixed in ``ea70f83``), no sign-off; figures are the base
+       route's final report (flow view)
+     - +60.2
+     - 0
+     - +9.7
+     - 0
+     - 0 at the base route
+     - about 10,250

@@ -20,6 +20,12 @@ of that time. At that commit `make layout` rebuilds the database, `make
 views` the views and `make signoff SIGNOFF_FLAGS=--record` the whole run;
 later commits change run records and documents only.
 
+A release 1.5 was attempted and not made: the clean run of commit `47bf6b3`
+stopped in the ECO stage's third windowed rerouting round (FLW-1005, a trunk
+net without saved guides), before any sign-off check, and the fix, commit
+`ea70f83`, has had no clean run ([release 1.5 attempt](runs/release-1.5.rst)).
+Release 1.4 stays the release, and every figure below is its own.
+
 The block is not accepted in full. Two of the own checks fail, and both stand
 in `signoff/pending` with their causes (see Open). The clock wire by layer
 misses by 0.19 um of trunk wire below M6 on 1 of 591 trunk nets, the best of
@@ -128,22 +134,28 @@ Two misses stand in `signoff/pending` with their figures and causes, and the
 [release 1.4 record](runs/release-1.4.rst) gives them in full.
 
 - Clock trunks: 0.19 um of trunk wire below M6 outside the 2 um pin-access
-  window on 1 of 591 trunk nets, the best of eight runs (4.0 um in release
-  1.3, 11.8 um in release 1.2, 36.8 um in release 1.0). Trunk cells 2.08 um
-  clear of every strap pair (the window plus the trunk rule's spacing, derived
-  in the specification, "Clock tree", step 9) took away the root buffer's
-  climb, and the ECO stage's windowed rerouting round (step 10) mended the one
-  net with a mid-run step that its first round left. The step that is left,
-  0.19 um of M5 6 um from any pin, is on a trunk net that the windowed round
-  routed again beside that net, and no round checks the nets that a round
-  changes.
-- Clock-net slew at SS: 4 pins over 45 ps, worst 73.5 ps, where release 1.3
-  had none over (worst 42.9 ps). Seating each trunk cell alone on the nearest
-  site clear of the pairs left the `stop_unit` clock gates of `word[3]` and
-  `word[7]` 34 and 26 um of wire from their first buffers, in a corner
-  crowded between two M6 and two M7 pairs. Moving a gate with the buffers
-  that it drives is the fix; it was not made. The clock report's insertion
-  and skew pass, and the sign-off's limit on register clock pins at TT is met
+  window on 1 of 591 trunk nets in release 1.4, the best of eight runs (4.0 um
+  in release 1.3, 11.8 um in release 1.2, 36.8 um in release 1.0). Trunk
+  cells 2.08 um clear of every strap pair (specification, "Clock tree", step
+  9) took away the root buffer's climb. The ECO stage's windowed rerouting
+  round (step 10) now repeats with the clock wire check after each round, but
+  it does not converge: it routes the trunk nets beside an offender again,
+  and they get steps of their own. On release 1.4's ECO database two more
+  rounds moved its one step from 0.19 to 0.33 um; in the release 1.5 attempt
+  the second round left 6 nets failing (3.40 um), all routed in it. Another
+  way to hold the trunks on M6 and M7 is needed.
+- Clock-net slew at SS: release 1.4 has 4 pins over 45 ps, worst 73.5 ps,
+  where release 1.3 had none. Its seating of trunk cells clear of the pairs
+  left two `stop_unit` clock gates 34 and 26 um from their first buffers,
+  which also made that branch the latest and raised insertion and skew by
+  about 16 ps each (release 1.5 attempt record, "Release 1.4's skew and
+  insertion"). Since commit `47bf6b3` every moved trunk cell stays within
+  its clock nets' reach (8 um behind a gate, 45 um behind a buffer), and a
+  cell with no free site in reach seats over cells that the legalizer pushes
+  aside. The release 1.5 attempt's base route read 307.8 ps insertion,
+  52.1 ps skew and 2 register clock pins at 45.5 and 45.4 ps, which the ECO
+  stage's split takes, but no sign-off database has shown the check since.
+  The sign-off's limit on register clock pins at TT is met in release 1.4
   (40.9 ps).
 - Hold cells: the routed database holds 8,846 cells named `hold*`, 884.7 um2,
   8.6% of the cell area (8,849 in release 1.3). The
