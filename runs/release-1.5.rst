@@ -264,6 +264,27 @@ offender again, can give those nets steps of their own faster than it
 removes the offender's. The ninth attempt at the trunk layers therefore
 stands at its stop: release 1.4's 0.19 um on 1 net stays the best figure.
 
+drc on more seeds
+-----------------
+
+With no release 1.5 GDS, seeds 6 to 9 ran on release 1.4's GDS, the
+standing release (``make drc-seeds DRC_SEEDS="6 7 8 9" DRC_CORES=4`` in
+that run's clean checkout of ``85d7221``), beside the runs above. Each
+passed every judged rule (978 to 1,112 s at four threads); the markers of
+the rules that stock blocks break too were noted and not judged, as in
+every run, and no marker class appeared to fix. ``make drc-coverage`` over
+the sign-off run and seeds 1 to 9::
+
+   build/signoff_drc_6: 107 windows, 3 not in the runs before
+   build/signoff_drc_7: 107 windows, 4 not in the runs before
+   build/signoff_drc_8: 107 windows, 12 not in the runs before
+   build/signoff_drc_9: 107 windows, 5 not in the runs before
+   drc_coverage: 273 distinct windows of 532 (51.3%) over 10 runs
+
+Four more seeds added 24 windows (249 before). The draw favours the same
+dense windows, so further seeds add few; 259 of the 532 windows, mostly the
+sparser ones, were never checked on release 1.4's GDS.
+
 What was not run
 ----------------
 

@@ -52,7 +52,7 @@ Figures from the release 1.4 run (commit `85d7221`).
 | Outline | 3:2, long side east-west; die 50,905 to 50,906 um2 | core 270.918 x 180.630 um (48,935.9 um2), die 275.238 x 184.950 um (50,905.3 um2) |
 | Global-route overflow | none | 0, after 3 extra iterations, 871,018 um |
 | Detailed-route violations | none | 0 (before and after the ECO stage) |
-| LVS, DRC | sign-off checks | pass; drc passed on 249 of the 532 windows of 10 um over the default draw and five seeds (`make drc-coverage`); the other 283 were not checked |
+| LVS, DRC | sign-off checks | pass; drc passed on 273 of the 532 windows of 10 um over the default draw and seeds 1 to 9 (`make drc-coverage`; seeds 6 to 9 in the release 1.5 attempt's session); the other 259 were not checked |
 | Scan shift through every chain | 9 chains, pattern after exactly each length | 8 chains of 1,303 or 1,304 flops on `core_clk` and 90 on `apb_pclk`, 10,519 flops, 0 wrong bits (`make scan-shift`) |
 | Crossings, structure, equivalence, RTL comparison, gate-level bench | sign-off checks | pass |
 | SLVT share | 35% of cells | 9.3% (`make vt-share`) |
@@ -172,10 +172,10 @@ Two misses stand in `signoff/pending` with their figures and causes, and the
   extracted route.
 - Scan re-stitch: the hop into each chain's fixed last flop can come from the
   earliest clock leaf (design review C7); the hold repair pads it.
-- Sign-off's drc: on release 1.4's GDS it passed on the default draw and on seeds 1 to 5,
-  249 distinct windows of 532 (46.8%). The other 283, mostly the sparser
+- Sign-off's drc: on release 1.4's GDS it passed on the default draw and on seeds 1 to 9,
+  273 distinct windows of 532 (51.3%). The other 259, mostly the sparser
   ones, were not checked; the draw favours dense windows, so more seeds add
-  fewer new ones (15 with the fifth).
+  few new ones (3 to 12 each for seeds 6 to 9).
 - Two mutants survive the bench: both are clock-gate faults inside the design
   that no port shows, and the bench may not reach inside the design
   (specification, section "Verification").
