@@ -264,6 +264,22 @@ offender again, can give those nets steps of their own faster than it
 removes the offender's. The ninth attempt at the trunk layers therefore
 stands at its stop: release 1.4's 0.19 um on 1 net stays the best figure.
 
+The ECO stage again, with the fix
+---------------------------------
+
+In the same checkout, pulled to ``ea70f83``, ``make signoff`` (without
+``--record``) started at 01:52:32; the stage keys reran only the ECO stage.
+Up to round 3 it gave the same lines as the clean run (16 nets and 27.32 um
+before round 1, 6 nets and 3.40 um after round 2), and round 3 then started
+where the clean run had stopped::
+
+   trunk_windows: 20 windows on 6 nets, 1601 obstructions, 2 trunk nets beside them, 6428 shapes of other nets held clear
+   [INFO FLW-1006] eco: round 3 routes 6 trunk nets again through 20 windows closed below M6 by 1601 obstructions, and 2 trunk nets beside them
+
+Its route had not ended at 03:27, and the run was stopped for the session's
+end. This run is not a clean-checkout run and would not have made a release;
+its ECO database, sign-off and own checks were not reached.
+
 drc on more seeds
 -----------------
 
