@@ -305,7 +305,7 @@ What was not run
 ----------------
 
 * No sign-off, own checks, views or ``--release`` run: the clean run stopped
-  before them, and the fix has had no clean run. The issue's figures for the
+  before them, and the fix has had no clean run. The figures set for this release for the
   clock-net slew (at most 42 ps at SS), the register clock pins at TT (at
   most 42 ps) and the skew and insertion margins are not shown on a sign-off
   database.
