@@ -44,9 +44,10 @@ are those of "Polar decoder specification" unless the interface document,
      - State
    * - R1
      - If P = 32 synthesizes to 60,000 cells, the sizing rule picks P = 16
-       (about 55,000). An iteration of N = 512 then takes
-       12 x 24 + 6 x 26 = 444 cycles, which meets the requirements' 468 but
-       fails the locked goal of 324.
+       (about 55,000). An iteration of N = 512 then takes about
+       11 x 24 + 16 + 5 x 26 + 18 = 428 cycles (estimate, "Iteration time and
+       size"), which meets the requirements' 468 but fails the locked goal of
+       324.
      - serious
      - P is 16 or 32, and the goal follows P: 324 cycles at 32 as locked, 468
        at 16 with the goal item pending until the locked goal is restated.
@@ -54,7 +55,8 @@ are those of "Polar decoder specification" unless the interface document,
        for the size nearest the estimate ("Iteration time and size").
      - first-synthesis run record in ``runs/``, ``test=workload``
        (``FIGURE iteration_cycles``)
-     - covered: P = 32, 269 cycles
+     - covered: P = 32, 268 cycles an iteration; ``FIGURE iteration_cycles``
+       (interval per code word at a cap of 4, over 4, rounded up) 269
    * - R2
      - N = 32 uses physical stages 4 to 8. Reading stage 8 as the pairing
        distance pairs a row with word w + 4, while the whole column is one word

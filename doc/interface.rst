@@ -169,7 +169,9 @@ three mask beats, and N = 32, 64, 128 and 256 take one, one, one and two.
 
 LLR beat k carries channel LLRs 32k to 32k + 31, with LLR 32k + j in bits
 6j + 5 to 6j as a two's-complement number. A positive LLR means that 0 is the
-likelier bit. The value -32 is taken as -31.
+likelier bit. The value -32 is taken as -31. The block applies no scale of its
+own. With ``NORM`` below 7 a magnitude of 1 normalizes to 0, so the demapper
+scales its LLRs to use the six-bit range.
 
 ``in_first`` is high on every descriptor beat and low on the other beats. The
 block reads it as follows.
@@ -182,8 +184,9 @@ block reads it as follows.
 
 A descriptor with ``log2n`` outside 5 to 9 is a length error. The block then
 accepts 19 more beats as for N = 512 (unless ``in_first`` ends the code word
-early), does not decode, and returns eight zero data beats and a status beat
-with the length-error flag set and zero iterations.
+early, and then it gives no output), does not decode, and returns eight zero
+data beats and a status beat with the length-error flag set and zero
+iterations.
 
 Output stream
 -------------
@@ -192,7 +195,9 @@ Every accepted code word (length error included) produces nine beats, in the
 order in which the code words arrived: eight data beats, then a status beat with
 ``out_last`` = 1. Data beat k (k = 0 to 7) carries decoded source bits 64k to
 64k + 63, bit j of ``out_data`` being source bit 64k + j. Bits at and above N are
-0. Frozen bits decode as 0.
+0. Frozen bits decode as 0. A core reset can cut a code word short, so the
+receiver takes the nine beats that end with ``out_last`` as a code word and
+discards any beats before them.
 
 .. list-table:: Status beat (``out_last`` = 1)
    :header-rows: 1
@@ -224,8 +229,10 @@ Registers
 
 The APB slave (APB3 protocol, no wait states in normal operation) decodes the
 full 12-bit ``apb_paddr``. ``apb_pready`` is high in the access phase of every
-transfer unless the APB side is in reset. ``apb_prdata`` is valid in that phase
-of a read.
+transfer whose setup phase falls outside an APB reset. A transfer whose setup
+phase falls in the reset completes on the second ``apb_pclk`` edge after the
+APB side leaves reset. ``apb_prdata`` is valid in the access phase in which
+``apb_pready`` is high.
 
 .. list-table::
    :header-rows: 1
@@ -244,12 +251,15 @@ of a read.
      - ``STATUS``
      - RO
      - 0x0000_0000
-     - [19:0] as the status beat of the most recent decoded code word
+     - [19:0] as the status beat of the most recent code word to enter the
+       output buffer, length errors included
    * - 0x008
      - ``COUNT``
      - RO
      - 0x0000_0000
-     - [15:0] code words completed since the core reset, wrapping
+     - [15:0] code words completed since the core reset, length errors
+       included, wrapping; until the first of them, the value from before the
+       reset
    * - 0x00C
      - ``PARAMS``
      - RO
@@ -265,11 +275,11 @@ read as 0 and ignore writes. ``PARAMS`` reads 0x0000_5920 with P = 32 and
 A read or write of any other address, and a write to a read-only register,
 completes with ``apb_pslverr`` = 1, has no effect and reads as 0.
 
-``STATUS`` and ``COUNT`` are updated when a code word completes decoding (it
-enters the output buffer). They cross to the APB clock together, so software can
-read a count and the status of that count's last code word. The registers can lag
-the output stream. Once the block has been idle for 100 ns, they show the last
-code word.
+``STATUS`` and ``COUNT`` are updated when a code word enters the output
+buffer. They cross to the APB clock together, so software can read a count and
+the status of that count's last code word. The registers can lag the output
+stream. Once the block has been idle for 100 ns, they show the last
+code word, or 0 after an APB reset that no status transfer has followed.
 
 Configuration timing
 --------------------
@@ -308,10 +318,12 @@ reset on a clock edge of their own domain.
      - Every resident code word is dropped, including any beats still to be
        sent on the output stream. ``out_valid`` goes low. ``in_ready`` stays low
        until the core is out of reset and has received a configuration from the
-       APB side (within 100 ns). The next beat that the loader uses is the first
-       one with ``in_first`` = 1; beats before it are accepted and discarded.
-       ``COUNT`` restarts from 0. ``STATUS`` keeps its value until the next code
-       word completes. APB transfers are unaffected.
+       APB side. It opens within 100 ns of the core leaving reset, or within
+       50 ns of the APB side leaving reset where that is later. The next beat
+       that the loader uses is the first one with ``in_first`` = 1; beats
+       before it are accepted and discarded.
+       ``STATUS`` and ``COUNT`` keep their values until the next code word
+       completes, and ``COUNT`` then reads 1. APB transfers are unaffected.
    * - APB only
      - ``apb_pready`` is low while the APB side is in reset, so a transfer in
        progress waits. ``CONFIG`` returns to its reset value, and ``STATUS`` and
@@ -323,9 +335,9 @@ reset on a clock edge of their own domain.
        after that.
 
 A transfer that starts in the first cycle after a reset ends is handled
-normally: an APB transfer waits with ``apb_pready`` low until the APB side is out
-of reset, and a stream beat waits with ``in_ready`` low until the core holds a
-configuration.
+normally: an APB transfer waits with ``apb_pready`` low and completes on the
+second ``apb_pclk`` edge after the APB side leaves reset, and a stream beat
+waits with ``in_ready`` low until the core holds a configuration.
 
 Cases where requests meet
 -------------------------

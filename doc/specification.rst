@@ -299,6 +299,9 @@ address of its last word to the write of that word's result.
    * - 6 to 8
      - 9
      - 10
+   * - decision stages: left 0, right n - 1
+     - none
+     - none
 
 Below stage 6 the loop is the seven edges of the pipeline table. At P = 16 a
 word's 32 pairs take two array cycles and the word is written after its second
@@ -309,9 +312,19 @@ P = 16, where a pair of words takes four array cycles. The result at P = 16
 would be 11, so one register comes out of the cross-word path at P = 16 to hold
 it at 10. Every stage is then within the bound of 10.
 
+The two decision stages, left stage 0 and right stage n - 1, store nothing, so
+the next stage does not wait for their writes (the tail length in the stage
+scheduler). Left stage 0 takes its W cycles. Right stage 8 of N = 512 pairs
+across words. Its partner word is read one cycle later, and one idle cycle
+follows it, because a within-word stage would otherwise load the word register
+while it still holds the last pair's second word. It therefore takes W + 2
+cycles.
+
 An iteration of N = 512 runs 18 stages, nine in each sweep. Twelve of them
 (stages 0 to 5, twice) pair within a word, and six (stages 6 to 8, twice) pair
-across words.
+across words. Left stage 0 and right stage 8 are the decision stages. The P = 32
+row is what the RTL takes. The P = 16 row is an estimate by the same rule, not
+measured.
 
 .. list-table:: Cycles per iteration at N = 512
    :header-rows: 1
@@ -325,23 +338,27 @@ across words.
      - Margin
    * - 32
      - 8
-     - 12 x 15 = 180
-     - 6 x 17 = 102
-     - 282
+     - 11 x 15 + 8 = 173
+     - 5 x 17 + 10 = 95
+     - 268
      - 324
-     - 42 (13%)
-   * - 16
+     - 56 (17%)
+   * - 16 (estimate)
      - 16
-     - 12 x 24 = 288
-     - 6 x 26 = 156
-     - 444
+     - 11 x 24 + 16 = 280
+     - 5 x 26 + 18 = 148
+     - 428
      - 468
-     - 24 (5%)
+     - 40 (9%)
 
 For example, a code word at the reset cap of 8 iterations decodes in
-8 x 282 = 2,256 cycles (2.05 us) at P = 32. The next code word's 20 input beats
+8 x 268 = 2,144 cycles (1.95 us) at P = 32. The next code word's 20 input beats
 and the last one's nine output beats take far less, so loading and draining
-hide behind decoding.
+hide behind decoding. The bench's ``FIGURE iteration_cycles`` is another
+measure: the mean interval between code words sent back to back, at a cap of
+4, divided by 4 and rounded up. ``make bench`` (``test=workload``) measures that
+interval at 1,073.0 cycles (4 x 268 + 1) and the figure at 269, as in the
+release 1.4 run.
 
 Choice of P
 ~~~~~~~~~~~
@@ -1344,9 +1361,9 @@ up to 20 ns later than an idle crossing takes, which is still inside the 100 ns
 of the interface.
 
 Some behaviour is not reached by any run. The 32-cycle wait before a status
-transfer after a core reset cannot be exercised from the ports, because
-``in_ready`` opens later than 32 cycles after the reset, so no code word can
-complete inside the wait. Under output back-pressure, the bench takes the
+transfer after a core reset cannot be exercised from the ports, because even a
+length-error code word sent as ``in_ready`` opens completes only just after the
+wait has ended. Under output back-pressure, the bench takes the
 latest start of decoding as the time of the first output beat, so for code
 words in flight during a ``CONFIG`` write it accepts the new value a little
 later than the 100 ns rule would. Neither COUNT wrapping nor a reset pulse

@@ -43,8 +43,9 @@ cells. P = 32 gives 43,475, which is 6,525 short. A generic synthesis of the
 decoder core alone gave 40,925 cells at P = 32 and 31,996 at P = 16, so
 P = 16 would land near 34,500 mapped cells, about 15,500 short. P therefore
 stays at 32, and the iteration goal stays at the 324 cycles of the locked
-limits. The bench measures 269 cycles an iteration at P = 32
-(``bench_iteration_cycles``).
+limits. At P = 32 the bench's ``bench_iteration_cycles`` is 269: the interval
+per code word at a cap of 4, over 4, rounded up. An iteration itself takes 268
+cycles (specification, "Iteration time and size").
 
 The count lies well under the size check's bar of 1.5 x 100,000 cells. The
 estimate of about 11,000 flops and 39,000 other cells was close: synthesis

@@ -16,9 +16,16 @@ modes at SS, TT and FF, the own checks and the views. It ended `SIGNOFF PASS
 polar_decoder: 27 passed`, with setup met by +68.7 ps at SS and hold by
 +11.2 ps at FF. It took about 3 hours 3 minutes to the sign-off verdict and 3 hours
 24 minutes in all on this machine, with four-thread jobs beside it for most
-of that time. At that commit `make layout` rebuilds the database, `make
-views` the views and `make signoff SIGNOFF_FLAGS=--record` the whole run;
-later commits change run records and documents only.
+of that time. The release's database, GDS and hand-off views are rebuilt from
+`85d7221`, by `make layout`, `make views` and `make signoff
+SIGNOFF_FLAGS=--record` at that commit. Commits `47bf6b3` and `ea70f83`
+change the tree step and the ECO stage (`flow/clock_trunk.tcl`,
+`flow/cts_finish.tcl`, `flow/eco.tcl`, `flow/eco_route.tcl`,
+`flow/trunk_windows.tcl` and the ECO stage's key in `flow/Makefile`) and
+add the clock report's list of pins over their limit
+(`scripts/clock_report.tcl`). The head's tree step and ECO stage have had no
+clean run to GDS: `make layout`, `make views` or `make signoff` on the head
+runs a flow that has never produced the release.
 
 A release 1.5 was attempted and not made: the clean run of commit `47bf6b3`
 stopped in the ECO stage's third windowed rerouting round (FLW-1005, a trunk
@@ -46,7 +53,7 @@ Figures from the release 1.4 run (commit `85d7221`).
 |---|---|---|
 | Core clock at SS, 0.63 V, 100 C, with OCV, aging and uncertainty | 909 ps | setup +68.7 ps (func, SS); +176.6 ps at TT, +227.4 ps at FF; shift +736.5 ps at SS |
 | Hold | 0 ps | +11.2 ps at FF, +18.2 ps at TT, +31.0 ps at SS, in both modes |
-| Iteration time, N = 512, P = 32 | 324 cycles | 269 cycles (`bench_iteration_cycles`) |
+| Iteration time, N = 512, P = 32 | 324 cycles | 269 cycles (`bench_iteration_cycles`: the interval per code word at a cap of 4, over 4, rounded up; an iteration itself takes 268) |
 | Size, buffers and ties aside | about 50,000 (check: 150,000) | 43,593 logic cells, 46,561 after synthesis, 68,608 placed after the flow |
 | Starting utilization, synthesized cells and macros over the core | 48% | 48.05% (`make utilization`); 49.72% at the floorplan with the scan flops, 55.37% routed |
 | Outline | 3:2, long side east-west; die 50,905 to 50,906 um2 | core 270.918 x 180.630 um (48,935.9 um2), die 275.238 x 184.950 um (50,905.3 um2) |
