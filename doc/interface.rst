@@ -229,10 +229,10 @@ Registers
 
 The APB slave (APB3 protocol, no wait states in normal operation) decodes the
 full 12-bit ``apb_paddr``. ``apb_pready`` is high in the access phase of every
-transfer whose setup phase falls outside an APB reset. A transfer whose setup
-phase falls in the reset completes on the second ``apb_pclk`` edge after the
-APB side leaves reset. ``apb_prdata`` is valid in the access phase in which
-``apb_pready`` is high.
+transfer that no APB reset catches. A transfer that is in progress when the APB
+side enters reset, or that starts during the reset, completes on the second
+``apb_pclk`` edge after the APB side leaves reset. ``apb_prdata`` is valid in
+the access phase in which ``apb_pready`` is high.
 
 .. list-table::
    :header-rows: 1
