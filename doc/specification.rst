@@ -1366,8 +1366,13 @@ length-error code word sent as ``in_ready`` opens completes only just after the
 wait has ended. Under output back-pressure, the bench takes the
 latest start of decoding as the time of the first output beat, so for code
 words in flight during a ``CONFIG`` write it accepts the new value a little
-later than the 100 ns rule would. Neither COUNT wrapping nor a reset pulse
-shorter than three clock edges is tested.
+later than the 100 ns rule would. For an APB transfer that waits through an
+APB reset, ``test=gating`` checks that ``apb_pready`` stays low until the fourth
+``apb_pclk`` edge after ``apb_presetn`` rises and that the transfer completes
+after that edge with the right data, but it accepts completion on the fifth
+edge as well as on the sixth, the second edge after the APB side leaves reset
+that the interface gives. Neither COUNT wrapping nor a reset pulse shorter than
+three clock edges is tested.
 
 CI also runs ``signoff run signoff/polar_decoder.toml --early`` on the design
 that it placed.
